@@ -1,0 +1,503 @@
+====================
+Batik-PIFO interface
+====================
+
+``batik_pifo`` has three interfaces on ``core_clk`` (enqueue, dequeue request
+and dequeue result), an AHB-Lite slave on ``fabric_clk``, a clock and reset
+for each domain, and scan. Core ports are sampled and driven at the rising
+edge of ``core_clk`` and AHB ports at the rising edge of ``fabric_clk``. The
+internal pipeline behind these ports is described in *Batik-PIFO
+specification*, section Pipeline.
+
+
+Ports
+=====
+
+Budgets are the delays outside the block, as input or output delay against
+the port's clock, in mode ``func`` unless stated. Minimum delays are 0. Every
+input is driven by a BUFx2 cell and every output drives 4 fF. Edges are those
+of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``core_clk``
+     - in
+     - 1
+     - (909 ps)
+     - notch, horizontal
+     -
+   * - ``core_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - notch, horizontal
+     - 0.9 ns maximum delay
+   * - ``fabric_clk``
+     - in
+     - 1
+     - (2.0 ns)
+     - south
+     -
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - 0.9 ns maximum delay
+   * - ``enq_valid``
+     - in
+     - 1
+     - core
+     - west
+     - 455 ps
+   * - ``enq_ready``
+     - out
+     - 1
+     - core
+     - west
+     - 455 ps
+   * - ``enq_flow``
+     - in
+     - 12
+     - core
+     - west
+     - 455 ps
+   * - ``enq_len``
+     - in
+     - 14
+     - core
+     - west
+     - 455 ps
+   * - ``deq_req_valid``
+     - in
+     - 1
+     - core
+     - notch, vertical
+     - 364 ps
+   * - ``deq_req_ready``
+     - out
+     - 1
+     - core
+     - notch, vertical
+     - 364 ps
+   * - ``deq_rsp_valid``
+     - out
+     - 1
+     - core
+     - notch, horizontal
+     - 364 ps
+   * - ``deq_rsp_flow``
+     - out
+     - 12
+     - core
+     - notch, horizontal
+     - 364 ps
+   * - ``deq_rsp_rank``
+     - out
+     - 18
+     - core
+     - notch, horizontal
+     - 364 ps
+   * - ``ahb_hsel``
+     - in
+     - 1
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_haddr``
+     - in
+     - 12
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_htrans``
+     - in
+     - 2
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hwrite``
+     - in
+     - 1
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hsize``
+     - in
+     - 3
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hwdata``
+     - in
+     - 32
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hready``
+     - in
+     - 1
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hreadyout``
+     - out
+     - 1
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hrdata``
+     - out
+     - 32
+     - fabric
+     - south
+     - 900 ps
+   * - ``ahb_hresp``
+     - out
+     - 1
+     - fabric
+     - south
+     - 900 ps
+   * - ``scan_en``
+     - in
+     - 1
+     - static in each mode
+     - south, west end
+     -
+   * - ``test_mode``
+     - in
+     - 1
+     - static in each mode
+     - south, west end
+     -
+   * - ``scan_in``
+     - in
+     - 17
+     - [15:0] core, [16] fabric
+     - south, west end
+     - 3 ns in ``shift``
+   * - ``scan_out``
+     - out
+     - 17
+     - [15:0] core, [16] fabric
+     - south, west end
+     - 3 ns in ``shift``
+
+The notch's vertical inner edge faces east into the notch, and its horizontal
+inner edge faces north. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1
+in ``shift``, where both clocks run at 10 ns. ``scan_out`` is tied low until
+the chains are stitched.
+
+
+Enqueue
+=======
+
+An enqueue transfer happens at every ``core_clk`` edge at which ``enq_valid``
+and ``enq_ready`` are both high. ``enq_flow`` (0 to 4,095) and ``enq_len``
+(bytes, 0 to 16,383) are sampled at that edge only. The block places no rule
+on ``enq_valid`` while ``enq_ready`` is low.
+
+``enq_ready`` comes from a register and is forced low while ``core_rst_n`` is
+low. Behind it sits a two-entry skid buffer, so ``enq_ready`` can stay high in
+consecutive cycles and drops only after the rank unit has stalled. It is low:
+
+- while ``core_rst_n`` is low
+- after release, until the flow table sweep ends, which is no earlier than the
+  130th ``core_clk`` edge after ``core_rst_n`` rises (two synchronizer edges
+  and 128 sweep cycles) and no later than the 134th when nothing else holds
+  it low
+- when the skid buffer is full, because a request waits on the admission
+  window, the arbiter gave the extract its turn, or the tree holds 4,680
+  entries
+
+Every accepted enqueue is inserted into the tree exactly once unless a core
+reset intervenes. An admitted enqueue that meets no stall reaches the root 6
+edges after its transfer.
+
+
+Dequeue
+=======
+
+A dequeue request is taken at every ``core_clk`` edge at which
+``deq_req_valid`` and ``deq_req_ready`` are both high. Call that edge X.
+
+``deq_req_ready`` comes from a register and is forced low while
+``core_rst_n`` is low. It is high only when the tree holds an entry that no
+accepted request has claimed and the request register will be free. Accepting
+a request claims one entry. Requests can be taken in consecutive cycles.
+
+Each accepted request produces exactly one result, in request order, unless a
+core reset intervenes. The result has no ready, so the consumer takes every
+result. ``deq_rsp_valid`` is high for one cycle per result, and results can
+come in consecutive cycles. ``deq_rsp_flow`` and ``deq_rsp_rank`` carry the
+entry while ``deq_rsp_valid`` is high and have no meaning otherwise. The rank
+is the entry's finish time, an 18-bit serial number.
+
+Extract latency
+---------------
+
+The extract latency of a request taken at edge X is the n for which
+``deq_rsp_valid`` is first high after edge X+n. It is 2 when the extract is
+granted in the cycle after X and 3 when it loses one alternation to an
+insert. The specified bound is 4. The testbench reports the largest n of a
+run as ``FIGURE extract_latency_cycles``.
+
+Throughput
+----------
+
+The root takes one insert or one extract every cycle. With both streams
+always valid and entries in the tree, inserts and extracts alternate, so each
+stream moves one transfer every two cycles and the block does 1,000
+operations in 1,000 cycles.
+
+
+Registers
+=========
+
+The register block is an AHB-Lite slave with a 12-bit address and 32-bit
+words. Reserved bits read 0 and writes to them are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset value
+     - Domain
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - 0x5049_4608 (constant)
+     - fabric
+     - [31:8] 0x504946, [7:0] ways per node (8)
+   * - 0x004
+     - STATUS
+     - RO
+     - the core's state
+     - fabric
+     - [0] CORE_RESET, 1 while the core domain is in reset, as seen through
+       the synchronizer
+   * - 0x008
+     - SHIFT
+     - RW
+     - 0x8 (core reset)
+     - core
+     - [3:0] right shift of the finish-time increment
+   * - 0x00C
+     - FLOW_SELECT
+     - RW
+     - 0x000 (fabric reset)
+     - fabric
+     - [11:0] flow that WEIGHT addresses
+   * - 0x010
+     - WEIGHT
+     - RW
+     - 0x100 for every flow (core reset)
+     - core, flow table
+     - [13:0] inverse weight winv of flow FLOW_SELECT
+   * - 0x014
+     - OCCUPANCY
+     - RO
+     - 0x0000 (core reset)
+     - core
+     - [12:0] entries in the tree, inserts granted minus extracts granted
+   * - 0x018
+     - VIRTUAL_TIME
+     - RO
+     - 0x00000 (core reset)
+     - core
+     - [17:0] virtual time V
+
+A core reset leaves ID, STATUS and FLOW_SELECT alone, and a fabric reset
+leaves SHIFT, WEIGHT, OCCUPANCY and VIRTUAL_TIME alone.
+
+The finish-time increment of a packet is
+``clamp((len * winv) >> SHIFT, 1, 65535)``, so a WEIGHT of 0 gives the
+smallest increment, 1. OCCUPANCY and VIRTUAL_TIME are read at one core cycle
+while the core serves the access, and they move on with traffic.
+
+
+AHB-Lite behaviour
+==================
+
+An address phase is taken at a ``fabric_clk`` edge with ``ahb_hsel`` high,
+``ahb_htrans`` NONSEQ or SEQ and ``ahb_hready`` high. IDLE and BUSY get an
+OKAY with no wait state. There is no burst port, and a SEQ transfer is served
+like a NONSEQ one.
+
+- Only word accesses are served (``ahb_hsize`` = 2). Any other size gets
+  ERROR.
+- The seven offsets of the map are decoded from ``ahb_haddr[11:0]``. Every
+  other address, including one with ``ahb_haddr[1:0]`` not 0, gets ERROR.
+- ID, STATUS and FLOW_SELECT answer OKAY with no wait state.
+- A write to ID, STATUS, OCCUPANCY or VIRTUAL_TIME is ignored and answered
+  OKAY with no wait state. It makes no core access.
+- SHIFT, WEIGHT and reads of OCCUPANCY and VIRTUAL_TIME are core accesses.
+  ``ahb_hreadyout`` is low in the data phase until the core acknowledges,
+  at least two wait states, and then the access ends OKAY. The number of wait
+  states is not fixed, and the testbench must accept any number.
+- A WEIGHT access also waits for a free cycle of the flow table's port. Under
+  a continuous stream of enqueues with no extracts, the table is busy every
+  cycle until the tree fills, so such an access can wait about 4,700 core
+  cycles.
+- ``ahb_hresp`` is 0 for OKAY and 1 for ERROR. An ERROR response is two
+  cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high and then both high.
+  Wait states with ``ahb_hresp`` low may come first.
+  A write answered ERROR leaves no effect. A core write cut off by a core
+  reset is undone by that reset.
+- ``ahb_hrdata`` is valid in the last cycle of an OKAY read and has no meaning
+  otherwise.
+
+Core accesses cross by a four-phase request and acknowledge. The request
+level is synchronized into the core and the acknowledge level back into the
+fabric domain. The payload (address, write, data and flow) is held in fabric
+registers with no reset, loaded only when a request starts. The core copies
+it once, when it first sees the request. Only one access is on the bus at a
+time, so core accesses never overlap.
+
+A core access answers ERROR in these cases:
+
+- STATUS.CORE_RESET is 1 at its address phase
+- STATUS.CORE_RESET becomes 1 while it waits
+- its address phase arrived while the register block was held in reset by
+  its synchronizer (see Resets)
+
+
+Where requests meet
+===================
+
+Equal ranks
+  Entries with equal ranks leave in any order. The testbench accepts any
+  order among them.
+
+Packets of one flow
+  They leave in enqueue order. Their ranks strictly increase.
+
+Insert and extract in one cycle
+  The root takes one of them a cycle. When both wait, the one that was not
+  granted last goes, so neither waits more than one cycle for the other. Let
+  I be the edge at which an entry's insert request loads (E+4 for an enqueue
+  taken at E and admitted at once) and the tree be below 4,680 entries. An
+  extract taken before I does not see the entry. An extract taken at I sees
+  it exactly when the grant before their common arbitration went to an
+  extract. An extract taken after I sees it. "Sees" means the entry is in
+  the tree when the extract reaches the root.
+
+Two dequeue requests and one entry
+  The first request taken claims the entry, and ``deq_req_ready`` stays low
+  until another insert is granted. A request is never taken without an entry
+  to claim, so an extract never meets an empty tree and never waits for an
+  insert.
+
+Weight write against an enqueue of that flow in flight
+  The new weight applies to every enqueue whose flow table read follows the
+  core's table write. An enqueue that has already read the table keeps the
+  old weight. Its Flast write-back touches only the Flast bits, so it never
+  undoes the new weight. At the ports, an enqueue taken after the write's
+  OKAY uses the new weight, one taken earlier may use either, and once one
+  enqueue of the flow has used the new weight every later one does.
+
+SHIFT write against enqueues in flight
+  The same rule holds. Enqueues taken after the OKAY use the new SHIFT,
+  earlier ones may use either, and the change is seen in enqueue order.
+
+Write then read of one register
+  A read that follows a write to the same register returns the written value,
+  even when its address phase overlaps the write's data phase. A WEIGHT access
+  uses the FLOW_SELECT of every earlier write, including one directly before
+  it.
+
+Flows that share a table word
+  Flows f and f ^ 16 share a word of the flow table. A read that meets a write
+  of the same word is held one cycle. Nothing else is visible.
+
+Core access during the core reset sweep
+  A core access that arrives during the sweep waits until the sweep ends, then
+  completes.
+
+
+Full and empty
+==============
+
+- Full: at 4,680 entries no insert is granted. The insert request waits in
+  the rank unit, the skid buffer fills and ``enq_ready`` drops. The first
+  extract granted makes room, and the waiting insert can go in the next
+  cycle.
+- Empty: with no unclaimed entry ``deq_req_ready`` is low, including while
+  an enqueue is still in the rank unit. It rises once that insert is granted.
+- OCCUPANCY counts an insert from its grant, one edge before the root takes
+  it, and an extract from its grant, one edge before the result register
+  loads.
+
+
+Resets
+======
+
+Both resets are asserted asynchronously and released through a synchronizer
+that holds the domain in reset for two more edges of its clock. A reset may be
+asserted at any time, for any width, and each clock must run while its reset
+is released. No port takes a transfer while the logic behind it is in reset.
+
+Core reset alone
+----------------
+
+- ``enq_ready``, ``deq_req_ready`` and ``deq_rsp_valid`` go low as soon as
+  ``core_rst_n`` falls. An edge at which ``core_rst_n`` is low takes no
+  transfer, even with valid high.
+- Entries in the tree and in the rank unit are discarded. Accepted requests
+  that have no result get none.
+- STATUS.CORE_RESET reads 1 within five ``fabric_clk`` edges after
+  ``core_rst_n`` falls, and 0 within five after it rises. Core accesses
+  answer ERROR while it reads 1. A core access already waiting when the reset
+  falls answers ERROR, or OKAY if the acknowledge came first. Either way a
+  write it carried is undone by the reset.
+- After release, SHIFT is 8, every flow's WEIGHT is 256, and OCCUPANCY and
+  VIRTUAL_TIME are 0. ``enq_ready`` rises when the sweep ends (see Enqueue)
+  and ``deq_req_ready`` after the first insert is granted. With the reset
+  values, the first enqueue of any flow before the first extract gets rank
+  ``max(len, 1)``.
+- The fabric domain runs throughout. ID, STATUS and FLOW_SELECT answer
+  normally.
+
+Fabric reset alone
+------------------
+
+- ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``fabric_rst_n`` is
+  low. A transfer in progress is dropped with no response.
+- FLOW_SELECT is 0 after the reset.
+- The core keeps scheduling with the SHIFT and weights it holds. The enqueue
+  and dequeue ports see nothing of the reset.
+- A core access in flight is completed by the core exactly once or not at all,
+  and never against another flow or register. A weight write in flight either
+  sets the selected flow's weight or leaves it, and no other flow's weight
+  changes.
+- After release, no core access starts until the acknowledge of the last one
+  is low, which can add wait states to the first core access.
+
+Reset release of the fabric domain
+----------------------------------
+
+``ahb_hreadyout`` is high in reset while idle, and the synchronizer holds the
+register block in reset for two ``fabric_clk`` edges after ``fabric_rst_n``
+rises. An address phase taken in that window is recorded in a flop that the
+synchronized reset does not clear. ``ahb_hreadyout`` goes low, the access is
+stalled until release and then answered ERROR, and a write is not performed.
+
+First cycle after a reset
+-------------------------
+
+- After a core reset, ``enq_ready`` and ``deq_req_ready`` are low in the first
+  cycle, so no transfer is taken. An AHB core access in the first cycles
+  answers ERROR while STATUS.CORE_RESET still reads 1 and otherwise waits for
+  the sweep.
+- After a fabric reset, an access in the first cycle after release is served
+  normally. A core access may wait for the previous acknowledge to fall.
