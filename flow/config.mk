@@ -1,0 +1,62 @@
+export DESIGN_NAME     = batik_pifo
+export DESIGN_NICKNAME = batik_pifo
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+
+# SYNTHESIS HAND-OFF
+export SYNTH_NETLIST_FILES ?= $(abspath build/synth/batik_pifo.v)
+export SDC_FILE            ?= $(abspath constraints/func.sdc)
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+export CORNERS      = slow fast
+
+MACRO_NAMES       = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
+export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells left out of every step: the project's barred cells, as in synthesis,
+# and cells no step may add (scan flops come from the scan swap, clock gates
+# from the netlist). The platform sets this list after the design does,
+# hence the override.
+PNR_DONT_USE_FILE ?= $(FLOW_DIR)../build/approved/dont_use.txt
+ifeq ($(wildcard $(PNR_DONT_USE_FILE)),)
+  $(error $(PNR_DONT_USE_FILE) is missing; the approved cell list comes first)
+endif
+override DONT_USE_CELLS = $(strip $(file < $(PNR_DONT_USE_FILE))) SDF* ICG* DFFHQx4* DFFLQ*
+export DONT_USE_CELLS
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL  = $(FLOW_DIR)floorplan.tcl
+export FOOTPRINT_TCL      = $(FLOW_DIR)pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)macros.tcl
+export PDN_TCL            = $(FLOW_DIR)pdn.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+export IO_PLACER_H        = M4
+export IO_PLACER_V        = M5
+
+# 1 puts the dequeue pins on the notch's inner edges, where the router marks
+# each of them; 0 puts them on the outer edges beside the notch.
+export PNR_NOTCH_PINS ?= 0
+
+# Row cut-back around macros, in microns. Channels between facing macros are
+# 16.2 um, so the rows left in them are 14.04 um wide and still get taps.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO  = 1.08 1.08
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export GPL_TIMING_DRIVEN     = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
+export TNS_END_PERCENT       = 100
+export SKIP_REPORT_METRICS   = 0

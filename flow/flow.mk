@@ -1,0 +1,88 @@
+# LAYOUT STAGES
+# The stock OpenROAD flow runs each stage on the synthesized netlist. A stage
+# is redone when the content of its inputs changes: each stage keeps a key,
+# the hashes of its inputs, and the key's file is only rewritten when they
+# differ. Every stage leaves its database and a DEF in build/flow/results.
+
+FLOW_WORK    := $(abspath build/flow)
+FLOW_RESULTS := $(FLOW_WORK)/results
+FLOW_SCRIPTS := $(abspath flow)
+PNR_NETLIST  ?= build/synth/batik_pifo.v
+PNR_SDC      ?= constraints/func.sdc
+PNR_DONT_USE ?= build/approved/dont_use.txt
+PNR_CORES    ?= 4
+PICTURE_TOOL ?= openroad
+PYTHON       ?= python3
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk \
+	WORK_HOME=$(FLOW_WORK) \
+	RESULTS_DIR=$(FLOW_RESULTS) \
+	LOG_DIR=$(FLOW_WORK)/logs \
+	REPORTS_DIR=$(FLOW_WORK)/reports \
+	OBJECTS_DIR=$(FLOW_WORK)/objects \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(PNR_CORES) \
+	SYNTH_NETLIST_FILES=$(abspath $(PNR_NETLIST)) \
+	SDC_FILE=$(abspath $(PNR_SDC)) \
+	PNR_DONT_USE_FILE=$(abspath $(PNR_DONT_USE))
+
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) \
+	$(addprefix $(FLOW_SCRIPTS)/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS = $(FLOW_WORK)/floorplan.key $(FLOW_SCRIPTS)/scan_stitch.tcl
+
+# Writes the key of stage $(1) from the files $(2).
+define stage_key
+	@mkdir -p $(FLOW_WORK)
+	@{ sha256sum $(2) && echo "$(OPENROAD_EXE) cores=$(PNR_CORES) notch_pins=$(PNR_NOTCH_PINS)"; } > $(FLOW_WORK)/$(1).key.new
+	@if cmp -s $(FLOW_WORK)/$(1).key.new $(FLOW_WORK)/$(1).key; then \
+		rm $(FLOW_WORK)/$(1).key.new; \
+	else \
+		mv $(FLOW_WORK)/$(1).key.new $(FLOW_WORK)/$(1).key; \
+	fi
+endef
+
+.PHONY: floorplan place layout-picture check-floorplan FORCE
+
+floorplan: $(FLOW_RESULTS)/2_floorplan.def
+place: $(FLOW_RESULTS)/3_place.def
+
+$(FLOW_WORK)/floorplan.key: $(PNR_NETLIST) $(PNR_DONT_USE) FORCE
+	$(call stage_key,floorplan,$(FLOORPLAN_INPUTS))
+
+$(FLOW_WORK)/place.key: $(FLOW_RESULTS)/2_floorplan.def FORCE
+	$(call stage_key,place,$(PLACE_INPUTS))
+
+# FLOORPLAN
+# The netlist and SDC are copied in as the flow's synthesis results, so the
+# flow starts from them and never runs its own synthesis.
+$(FLOW_RESULTS)/2_floorplan.def: $(FLOW_WORK)/floorplan.key
+	mkdir -p $(FLOW_RESULTS)
+	rm -f $(FLOW_RESULTS)/[1-6]_*
+	cp $(PNR_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
+	cp $(PNR_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) do-1_synth do-floorplan
+	$(FLOW_MAKE) 2_floorplan.odb.def
+	mv $(FLOW_RESULTS)/2_floorplan.odb.def $@
+
+# PLACEMENT
+$(FLOW_RESULTS)/3_place.def: $(FLOW_WORK)/place.key
+	rm -f $(FLOW_RESULTS)/[3-6]_*
+	$(FLOW_MAKE) do-place
+	$(FLOW_MAKE) 3_place.odb.def
+	mv $(FLOW_RESULTS)/3_place.odb.def $@
+
+# PICTURE
+layout-picture: $(FLOW_WORK)/layout.png
+
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/picture.tcl
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+		DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) -exit $(FLOW_SCRIPTS)/picture.tcl
+
+# FLOORPLAN CHECK
+# The check must first be seen to catch a pin moved off its edge.
+check-floorplan: $(FLOW_RESULTS)/3_place.def
+	sed -f tests/cases/pin_off_edge.sed $< > $(FLOW_WORK)/pin_off_edge.def
+	! $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/pin_off_edge.def > $(FLOW_WORK)/pin_off_edge.log
+	grep '^FAIL pins enqueue' $(FLOW_WORK)/pin_off_edge.log
+	$(PYTHON) scripts/check_floorplan.py $<

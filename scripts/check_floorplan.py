@@ -1,0 +1,558 @@
+#!/usr/bin/env python3
+"""Holds a DEF of batik_pifo and the layout settings to the floorplan and scan targets."""
+
+import argparse
+import os
+import re
+import sys
+from collections import defaultdict
+
+# TARGETS
+ASPECT = 1.5
+NOTCH_WIDTH_SHARE = 0.40
+NOTCH_HEIGHT_SHARE = 0.45
+OUTLINE_TOLERANCE = 0.005
+UTILIZATION_TARGET = 62.0
+UTILIZATION_TOLERANCE = 4.0
+CHANNEL_ROW_MIN = 14.0
+CORNER_WINDOW = 40.0
+CORE_CHAINS = 16
+MAX_ENABLE_FANOUT = 32
+SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
+SUPPLY_WIRE_LAYERS = {"M1", "M2", "M8", "M9"}
+SUPPLY_PIN_LAYERS = {"M8", "M9"}
+MACRO_ORIENTATIONS = {"N", "FN"}
+SITE = 0.054
+ROW = 0.27
+M4_PITCH = 0.048
+
+PIN_GROUPS = [
+    ("enqueue", r"enq_", "west"),
+    ("dequeue request", r"deq_req_", "notch_west"),
+    ("dequeue result", r"deq_rsp_", "notch_south"),
+    ("core clock and reset", r"core_(clk|rst_n)$", "notch_south"),
+    ("AHB-Lite", r"ahb_", "south"),
+    ("fabric clock and reset", r"fabric_(clk|rst_n)$", "south"),
+    ("test", r"(scan_en|test_mode|scan_in|scan_out)", "south"),
+]
+
+
+class Report:
+    def __init__(self):
+        self.failed = False
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if not ok:
+            self.failed = True
+
+    def note(self, name, detail):
+        print(f"NOTE {name}: {detail}")
+
+
+# LEF
+def read_lef(paths):
+    masters = {}
+    sites = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in re.finditer(r"^SITE (\S+)(.*?)^END \1", text, re.M | re.S):
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", match.group(2))
+            sites[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.M | re.S):
+            body = match.group(2)
+            size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+            kind = re.search(r"CLASS ([A-Z ]+?) ;", body)
+            pins = {}
+            for pin in re.finditer(r"PIN (\S+)(.*?)END \1", body, re.S):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                pins[pin.group(1)] = direction.group(1) if direction else "INOUT"
+            masters[match.group(1)] = {
+                "size": (float(size.group(1)), float(size.group(2))),
+                "class": kind.group(1).strip() if kind else "CORE",
+                "pins": pins,
+            }
+    return masters
+
+
+# DEF
+def sections(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.M | re.S)
+    return match.group(1) if match else ""
+
+
+def read_def(path):
+    with open(path) as handle:
+        text = handle.read()
+    design = {}
+    design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    dbu = design["dbu"]
+    die = re.search(r"DIEAREA (.*?);", text).group(1)
+    design["die"] = [(int(x) / dbu, int(y) / dbu) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die)]
+
+    design["rows"] = []
+    for match in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count, _, step, _ = match.groups()
+        design["rows"].append((site, int(x) / dbu, int(y) / dbu, int(x) / dbu + int(count) * int(step) / dbu))
+
+    design["components"] = {}
+    for entry in sections(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, master, rest = match.groups()
+        place = re.search(r"\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", rest)
+        design["components"][name] = {
+            "master": master,
+            "status": place.group(1) if place else "UNPLACED",
+            "x": int(place.group(2)) / dbu if place else None,
+            "y": int(place.group(3)) / dbu if place else None,
+            "orient": place.group(4) if place else None,
+        }
+
+    design["pins"] = {}
+    for entry in sections(text, "PINS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, net, rest = match.groups()
+        use = re.search(r"\+\s+USE\s+(\w+)", rest)
+        layer = re.search(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        place = re.search(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", rest)
+        pin = {"net": net, "use": use.group(1) if use else "SIGNAL", "layer": None, "rect": None}
+        if layer and place:
+            px, py = int(place.group(2)), int(place.group(3))
+            x0, y0, x1, y1 = (int(value) for value in layer.groups()[1:])
+            pin["layer"] = layer.group(1)
+            pin["rect"] = ((px + x0) / dbu, (py + y0) / dbu, (px + x1) / dbu, (py + y1) / dbu)
+        design["pins"][name] = pin
+
+    design["supply_wires"] = []
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)\s+\(([^)]*)\)\s*(\(|\S+)",
+                             sections(text, "SPECIALNETS")):
+        layer, width, shape, _, after = match.groups()
+        is_via = after != "("
+        design["supply_wires"].append((layer, int(width), shape, is_via))
+
+    design["nets"] = {}
+    design["signal_layers"] = set()
+    for entry in sections(text, "NETS").split(";"):
+        match = re.search(r"-\s+(\S+)(.*)", entry, re.S)
+        if not match:
+            continue
+        name, rest = match.groups()
+        head = rest.split("+", 1)[0]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for layer in re.findall(r"(?:ROUTED|NEW)\s+(M\d+|Pad)", rest):
+            design["signal_layers"].add(layer)
+    return design
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+# SETTINGS
+def read_settings(flow_dir):
+    settings = {}
+    with open(os.path.join(flow_dir, "config.mk")) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:export\s+)?(\w+)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    with open(os.path.join(flow_dir, "pdn.tcl")) as handle:
+        pdn = handle.read()
+    settings["strap_layers"] = set(re.findall(r"add_pdn_stripe\b[^\n]*-layer\s+(\S+)", pdn))
+    settings["grid_pin_layers"] = set()
+    for pins in re.findall(r"define_pdn_grid\b[^\n]*-pins\s+(\{[^}]*\}|\S+)", pdn):
+        settings["grid_pin_layers"].update(pins.strip("{}").split())
+    return settings
+
+
+# CHECKS
+def outline(design, report):
+    die = design["die"]
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    width, height = max(xs) - min(xs), max(ys) - min(ys)
+    inner = [(x, y) for x, y in die if min(xs) < x < max(xs) and min(ys) < y < max(ys)]
+    ok = len(die) == 6 and len(inner) == 1
+    report.check("outline", ok, f"die polygon of {len(die)} vertices, {width:.3f} x {height:.3f} um")
+    if not ok:
+        return None
+    notch_x, notch_y = inner[0]
+    north_east = (max(xs), max(ys)) not in die
+    share_w = (max(xs) - notch_x) / width
+    share_h = (max(ys) - notch_y) / height
+    ok = (north_east and abs(width / height - ASPECT) <= ASPECT * OUTLINE_TOLERANCE
+          and abs(share_w - NOTCH_WIDTH_SHARE) <= OUTLINE_TOLERANCE
+          and abs(share_h - NOTCH_HEIGHT_SHARE) <= OUTLINE_TOLERANCE)
+    report.check("notch", ok, f"aspect {width / height:.4f}, north-east notch {share_w:.4f} W x {share_h:.4f} H")
+    return notch_x, notch_y, width, height
+
+
+def core_of(design, geometry):
+    notch_x, notch_y, width, height = geometry
+    rows = design["rows"]
+    x0 = min(row[1] for row in rows)
+    y0 = min(row[2] for row in rows)
+    x1 = max(row[3] for row in rows)
+    y1 = max(row[2] for row in rows) + ROW
+    margin = width - x1
+    core = {"x0": x0, "y0": y0, "x1": x1, "y1": y1,
+            "notch_x": notch_x - margin, "notch_y": notch_y - margin}
+    core["area"] = (x1 - x0) * (y1 - y0) - (x1 - core["notch_x"]) * (y1 - core["notch_y"])
+    return core
+
+
+def box(component, masters):
+    width, height = masters[component["master"]]["size"]
+    return (component["x"], component["y"], component["x"] + width, component["y"] + height)
+
+
+def utilization(design, masters, core, report):
+    total = 0.0
+    for component in design["components"].values():
+        master = masters.get(component["master"])
+        if master is None:
+            report.check("utilization", False, f"no LEF for {component['master']}")
+            return
+        if master["class"].startswith("CORE SPACER") or component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        total += master["size"][0] * master["size"][1]
+    share = 100.0 * total / core["area"]
+    ok = abs(share - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
+    report.check("utilization", ok,
+                 f"{share:.1f}% of the L-shaped core ({total:.0f} of {core['area']:.0f} um2), "
+                 f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+
+
+def macros(design, masters, core, settings, report):
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    placed = {name: component for name, component in design["components"].items()
+              if masters[component["master"]]["class"].startswith("BLOCK")}
+    report.check("macro count", len(placed) == 44, f"{len(placed)} macros")
+
+    bad_orient = [plain(name) for name, c in placed.items() if c["orient"] not in MACRO_ORIENTATIONS]
+    report.check("macro orientation", not bad_orient,
+                 "all R0 or MY" if not bad_orient else f"{len(bad_orient)} not R0 or MY, such as {bad_orient[0]}")
+
+    def off_grid(value, step):
+        units = round(value * 1000)
+        return units % round(step * 1000) != 0
+
+    bad_grid = [plain(name) for name, c in placed.items()
+                if c["status"] != "FIXED" or off_grid(c["x"] - core["x0"], SITE)
+                or off_grid(c["y"] - core["y0"], ROW) or off_grid(c["y"], M4_PITCH)]
+    report.check("macro grid", not bad_grid,
+                 "fixed, on the site and row grid, pins on M4 tracks" if not bad_grid
+                 else f"{len(bad_grid)} off, such as {bad_grid[0]}")
+
+    boxes = {name: box(c, masters) for name, c in placed.items()}
+
+    def east_edge(top):
+        return core["notch_x"] if top > core["notch_y"] else core["x1"]
+
+    def gap(name, side):
+        x0, y0, x1, y1 = boxes[name]
+        if side == "west":
+            best = x0 - core["x0"]
+            for other, (ox0, oy0, ox1, oy1) in boxes.items():
+                if other != name and oy0 < y1 and oy1 > y0 and ox1 <= x0 + 1e-6:
+                    best = min(best, x0 - ox1)
+        else:
+            best = east_edge(y1) - x1
+            for other, (ox0, oy0, ox1, oy1) in boxes.items():
+                if other != name and oy0 < y1 and oy1 > y0 and ox0 >= x1 - 1e-6:
+                    best = min(best, ox0 - x1)
+        return best
+
+    channel = CHANNEL_ROW_MIN + 2 * halo_x
+    closed = 2 * halo_x
+    narrow_pin, narrow_back = [], []
+    for name, component in placed.items():
+        pin_side = "west" if component["orient"] == "N" else "east"
+        back_side = "east" if pin_side == "west" else "west"
+        if gap(name, pin_side) < channel - 1e-3:
+            narrow_pin.append(f"{plain(name)} ({gap(name, pin_side):.2f} um)")
+        back = gap(name, back_side)
+        if closed + 1e-3 < back < channel - 1e-3:
+            narrow_back.append(f"{plain(name)} ({back:.2f} um)")
+    report.check("macro channels", not narrow_pin,
+                 f"every pin edge faces at least {channel:.2f} um" if not narrow_pin
+                 else f"{len(narrow_pin)} pin edges face less, such as {narrow_pin[0]}")
+    report.check("macro backs", not narrow_back,
+                 f"every back abuts (under {closed:.2f} um) or leaves a tappable channel" if not narrow_back
+                 else f"{len(narrow_back)} leave rows under {CHANNEL_ROW_MIN} um, such as {narrow_back[0]}")
+
+    overlapping = []
+    for name, (x0, y0, x1, y1) in boxes.items():
+        inside = x0 >= core["x0"] - 1e-6 and y0 >= core["y0"] - 1e-6 and x1 <= east_edge(y1) + 1e-6 \
+            and y1 <= core["y1"] + 1e-6
+        if not inside:
+            overlapping.append(plain(name))
+    report.check("macros inside the core", not overlapping,
+                 "all inside the L-shaped core" if not overlapping else f"outside: {overlapping[0]}")
+
+    # Regions by data flow
+    table = [n for n in placed if re.match(r"u_rank[./]u_table[./]", plain(n))]
+    level3 = [n for n in placed if re.match(r"u_tree[./]u_level3[./]", plain(n))]
+    table_ok = len(table) == 16 and all(boxes[n][2] <= core["notch_x"] + 1e-6 and boxes[n][1] >= core["notch_y"]
+                                         for n in table)
+    report.check("flow table region", table_ok, f"{len(table)} flow-table macros in the west arm's north part"
+                 if table_ok else "flow-table macros outside the west arm's north part")
+    arm = [n for n in level3 if boxes[n][0] >= core["notch_x"] - 1e-6 and boxes[n][3] <= core["notch_y"]]
+    west = [n for n in level3 if n not in arm and boxes[n][0] >= core["notch_x"] - CORNER_WINDOW
+            and boxes[n][3] <= core["notch_y"]]
+    level3_ok = len(level3) == 16 and len(arm) + len(west) == 16 and len(west) <= 4
+    report.check("level-3 region", level3_ok,
+                 f"{len(arm)} under the notch, {len(west)} within {CORNER_WINDOW:.0f} um west of the inner corner")
+
+    intruders = []
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"].startswith(("BLOCK", "CORE WELLTAP", "CORE SPACER")) or component["x"] is None:
+            continue
+        cx0, cy0, cx1, cy1 = box(component, masters)
+        for mx0, my0, mx1, my1 in boxes.values():
+            if cx0 < mx1 + halo_x - 1e-6 and cx1 > mx0 - halo_x + 1e-6 \
+                    and cy0 < my1 + halo_y - 1e-6 and cy1 > my0 - halo_y + 1e-6:
+                intruders.append(plain(name))
+                break
+    report.check("macro halos", not intruders,
+                 f"no cell within {halo_x} x {halo_y} um of a macro" if not intruders
+                 else f"{len(intruders)} cells in halos, such as {intruders[0]}")
+
+    cells_by_row = defaultdict(list)
+    for name, component in design["components"].items():
+        master = masters[component["master"]]
+        if master["class"] == "CORE" and component["y"] is not None:
+            cells_by_row[round(component["y"] * 1000)].append(component["x"])
+    crowded = []
+    for site, x0, y, x1 in design["rows"]:
+        if x1 - x0 < CHANNEL_ROW_MIN:
+            if any(x0 <= x < x1 for x in cells_by_row.get(round(y * 1000), [])):
+                crowded.append(f"({x0:.2f}, {y:.2f})")
+    report.check("short rows", not crowded,
+                 f"no cell in a row under {CHANNEL_ROW_MIN} um" if not crowded
+                 else f"{len(crowded)} short rows hold cells, such as the one at {crowded[0]}")
+
+
+def pins(design, geometry, settings, report):
+    notch_x, notch_y, width, height = geometry
+    eps = 1e-3
+    vertical = settings.get("IO_PLACER_H", "M4")
+    horizontal = settings.get("IO_PLACER_V", "M5")
+    edge_test = {
+        "west": lambda r: abs(r[0]) < eps and r[3] <= height,
+        "notch_west": lambda r: abs(r[2] - notch_x) < eps and notch_y <= r[1] and r[3] <= notch_y + CORNER_WINDOW,
+        "notch_south": lambda r: abs(r[3] - notch_y) < eps and notch_x <= r[0] and r[2] <= notch_x + CORNER_WINDOW,
+        "south": lambda r: abs(r[1]) < eps and r[2] <= notch_x,
+    }
+    edge_layer = {"west": vertical, "notch_west": vertical, "notch_south": horizontal, "south": horizontal}
+    signal = {name: pin for name, pin in design["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK", "RESET")}
+    grouped = set()
+    for label, pattern, edge in PIN_GROUPS:
+        members = [name for name in signal if re.match(pattern, name)]
+        grouped.update(members)
+        wrong = [name for name in members if signal[name]["rect"] is None
+                 or not edge_test[edge](signal[name]["rect"]) or signal[name]["layer"] != edge_layer[edge]]
+        report.check(f"pins {label}", members and not wrong,
+                     f"{len(members)} on the {edge.replace('_', ' ')} edge on {edge_layer[edge]}" if not wrong
+                     else f"{len(wrong)} of {len(members)} off the {edge.replace('_', ' ')} edge, such as {wrong[0]}")
+    stray = sorted(set(signal) - grouped)
+    report.check("pins accounted", not stray, "every port has an edge" if not stray else f"no edge for {stray[0]}")
+
+    test_x = [signal[n]["rect"][2] for n in signal if re.match(PIN_GROUPS[-1][1], n) and signal[n]["rect"]]
+    ahb_x = [signal[n]["rect"][0] for n in signal if n.startswith(("ahb_", "fabric_")) and signal[n]["rect"]]
+    west_end = bool(test_x) and bool(ahb_x) and max(test_x) < min(ahb_x)
+    report.check("test pins at the west end", west_end,
+                 "west of every AHB-Lite pin" if west_end else "test pins mixed with the AHB-Lite pins")
+
+
+def layers(design, settings, report):
+    low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
+    ok = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
+    report.check("signal layer settings", ok, f"routing layers {low} to {high}")
+    routed = design["signal_layers"] - set(SIGNAL_LAYERS)
+    report.check("signal wires", not routed,
+                 "none above M7" if not routed else f"signal wires on {sorted(routed)}")
+    pins_high = {pin["layer"] for pin in design["pins"].values()
+                 if pin["use"] not in ("POWER", "GROUND") and pin["layer"] not in SIGNAL_LAYERS}
+    report.check("signal pins", not pins_high, "all on M1 to M7" if not pins_high else f"pins on {sorted(pins_high)}")
+
+    strap_layers = settings["strap_layers"]
+    ok = strap_layers and strap_layers <= SUPPLY_WIRE_LAYERS and settings["grid_pin_layers"] <= SUPPLY_PIN_LAYERS
+    report.check("supply settings", bool(ok),
+                 f"straps on {sorted(strap_layers)}, grid pins on {sorted(settings['grid_pin_layers'])}")
+    wires = {layer for layer, width, shape, is_via in design["supply_wires"]
+             if not is_via and shape in ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE", "BLOCKWIRE")}
+    ok = bool(wires) and wires <= SUPPLY_WIRE_LAYERS
+    report.check("supply wires", ok, f"straps and rails on {sorted(wires)}, else only stacked vias")
+    supply_pins = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
+    ok = bool(supply_pins) and supply_pins <= SUPPLY_PIN_LAYERS
+    report.check("supply pins", ok, f"on {sorted(supply_pins)}")
+
+
+def scan(design, masters, stage, report):
+    components = design["components"]
+    loads = defaultdict(list)
+    driver = {}
+    pin_net = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            pin_net[(component, pin)] = net
+            if component == "PIN":
+                continue
+            direction = masters[components[component]["master"]]["pins"].get(pin, "INPUT")
+            if direction == "OUTPUT":
+                driver[net] = (component, pin)
+            else:
+                loads[net].append((component, pin))
+    port_loads = defaultdict(list)
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component == "PIN":
+                port_loads[net].append(pin)
+
+    flops = [name for name, c in components.items() if c["master"].startswith("SDFH")]
+    stitched = [name for name in flops if (name, "SI") in pin_net]
+    if stage == "floorplan":
+        report.check("scan flops", bool(flops) and not stitched,
+                     f"{len(flops)} scan flops, chains not stitched yet at the floorplan")
+        return
+    report.check("scan flops stitched", bool(flops) and len(stitched) == len(flops),
+                 f"{len(stitched)} of {len(flops)} scan flops have SI connected")
+
+    def is_repeater(component):
+        return re.match(r"(BUF|INV|HB)", components[component]["master"]) is not None
+
+    def successors(net):
+        """SI pins and scan output ports reached from a net through buffers and inverters."""
+        found = []
+        for component, pin in loads[net]:
+            if pin == "SI":
+                found.append(component)
+            elif is_repeater(component):
+                out = pin_net.get((component, "Y"))
+                if out:
+                    found.extend(successors(out))
+        for port in port_loads[net]:
+            if port.startswith("scan_out"):
+                found.append("PIN:" + port)
+        return found
+
+    def clock_port(net):
+        for _ in range(32):
+            for port in port_loads[net]:
+                if port in ("core_clk", "fabric_clk"):
+                    return port
+            if net not in driver:
+                return None
+            component, _ = driver[net]
+            master = components[component]["master"]
+            pin = "CLK" if master.startswith("ICG") else "A" if is_repeater(component) else None
+            if pin is None or (component, pin) not in pin_net:
+                return None
+            net = pin_net[(component, pin)]
+        return None
+
+    ports = {name: pin["net"] for name, pin in design["pins"].items()}
+    chains = []
+    problems = []
+    for index in range(CORE_CHAINS + 1):
+        start = ports.get(f"scan_in[{index}]")
+        chain = []
+        reached = successors(start) if start else []
+        while len(reached) == 1 and not reached[0].startswith("PIN:") and len(chain) <= len(flops):
+            chain.append(reached[0])
+            reached = successors(pin_net.get((reached[0], "QN"), ""))
+        if reached != [f"PIN:scan_out[{index}]"]:
+            problems.append(f"chain {index} does not end on scan_out[{index}]")
+        chains.append(chain)
+    in_chains = [flop for chain in chains for flop in chain]
+    if len(set(in_chains)) != len(in_chains) or set(in_chains) != set(flops):
+        problems.append(f"{len(set(in_chains))} of {len(flops)} scan flops in chains")
+    report.check("scan chains", not problems,
+                 f"{CORE_CHAINS + 1} chains, scan_in[i] to scan_out[i], every scan flop once"
+                 if not problems else problems[0])
+
+    domains = []
+    for index, chain in enumerate(chains):
+        want = "fabric_clk" if index == CORE_CHAINS else "core_clk"
+        stray = [flop for flop in chain if clock_port(pin_net.get((flop, "CLK"), "")) != want]
+        if stray:
+            domains.append(f"chain {index} holds {plain(stray[0])}, not on {want}")
+    report.check("scan domains", not domains,
+                 f"chains 0 to {CORE_CHAINS - 1} on core_clk, chain {CORE_CHAINS} on fabric_clk"
+                 if not domains else domains[0])
+
+    lengths = [len(chain) for chain in chains[:CORE_CHAINS]]
+    report.check("scan balance", lengths and max(lengths) - min(lengths) <= 1,
+                 f"core chains of {min(lengths)} to {max(lengths)} flops, fabric chain of {len(chains[-1])}")
+
+    ends = [plain(chain[-1]) for chain in chains if chain and "first_stage" in plain(chain[-1])]
+    report.check("scan chain ends", not ends,
+                 "no chain ends on a synchronizer's first stage" if not ends else f"a chain ends on {ends[0]}")
+
+    enable = ports.get("scan_en")
+    direct = [c for c, pin in loads.get(enable, []) if pin == "SE" and c in flops]
+    fanout = max((len(loads[net]) for net in loads
+                  if any(pin == "SE" for _, pin in loads[net]) and net != enable), default=0)
+    unreached = []
+    for flop in flops:
+        net = pin_net.get((flop, "SE"))
+        for _ in range(8):
+            if net == enable or net is None or net not in driver:
+                break
+            component, _ = driver[net]
+            net = pin_net.get((component, "A")) if is_repeater(component) else None
+        if net != enable:
+            unreached.append(plain(flop))
+    ok = not direct and not unreached and fanout <= MAX_ENABLE_FANOUT
+    report.check("scan enable tree", ok,
+                 f"every SE behind buffers from scan_en, largest fanout {fanout}" if ok
+                 else f"{len(direct)} SE on the port, {len(unreached)} not reached, largest fanout {fanout}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "asap7"))
+    args = parser.parse_args()
+
+    report = Report()
+    try:
+        lefs = [os.path.join(args.platform, "lef", name) for name in sorted(os.listdir(os.path.join(args.platform, "lef")))
+                if re.match(r"(asap7sc7p5t_28_\w+_1x_220121a|asap7_tech_1x_201209|fakeregfile_\w+)\.lef$", name)]
+        masters = read_lef(lefs)
+        design = read_def(args.def_file)
+        settings = read_settings(args.flow_dir)
+    except (OSError, AttributeError) as error:
+        report.check("inputs", False, f"cannot read the inputs: {error}")
+        return 1
+    missing = sorted({c["master"] for c in design["components"].values()} - set(masters))
+    if missing or not design["rows"] or not design["components"]:
+        report.check("inputs", False, f"no LEF for {missing[0]}" if missing else "the DEF has no rows or cells")
+        return 1
+
+    geometry = outline(design, report)
+    if geometry is None:
+        return 1
+    core = core_of(design, geometry)
+    utilization(design, masters, core, report)
+    macros(design, masters, core, read_settings(args.flow_dir), report)
+    pins(design, geometry, settings, report)
+    layers(design, settings, report)
+    scan(design, masters, args.stage, report)
+    print("FLOORPLAN CHECK " + ("FAIL" if report.failed else "PASS"))
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
