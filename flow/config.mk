@@ -60,3 +60,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl
 export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 0
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(FLOW_DIR)config_back.mk

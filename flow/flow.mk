@@ -86,3 +86,6 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	! $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/pin_off_edge.def > $(FLOW_WORK)/pin_off_edge.log
 	grep '^FAIL pins enqueue' $(FLOW_WORK)/pin_off_edge.log
 	$(PYTHON) scripts/check_floorplan.py $<
+
+# CLOCK TREE, ROUTING AND FINISHING
+include $(FLOW_SCRIPTS)/back.mk

@@ -1,0 +1,67 @@
+TOP = batik_pifo
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+export FLOW_HOME
+
+include tools/tools.mk
+
+KIT = $(FLOW_HOME)/platforms/asap7
+RTL_FILES ?= rtl/pifo_pkg.sv $(filter-out rtl/pifo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+APPROVED_DIR = build/approved
+SYNTH_DIR = build/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: all approved synth cells vt FORCE
+all: synth
+
+# $(call stamp,FILE,INPUTS,WORDS): FILE is rewritten only when the content of the inputs or the words change,
+# so a target behind it is rebuilt on a change of content, never of date alone.
+define stamp
+@mkdir -p $(dir $(1))
+@{ echo '$(3)'; sha256sum $(2); } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# APPROVED CELLS
+KIT_CELL_FILES = $(foreach vt,LVT RVT SLVT,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                 $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(KIT)/lef/asap7_tech_1x_201209.lef
+
+approved: $(APPROVED_DIR)/dont_use.txt
+
+$(APPROVED_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,scripts/approved_cells.py $(KIT_CELL_FILES),$(KIT))
+
+$(APPROVED_DIR)/dont_use.txt $(APPROVED_DIR)/approved.txt &: $(APPROVED_DIR)/inputs.sha256
+	$(PYTHON) scripts/approved_cells.py --out $(APPROVED_DIR)
+
+# SYNTHESIS
+synth: $(NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$@,$(RTL_FILES) constraints/func.sdc $(SYNTH_SCRIPT) tools/tools.mk $(APPROVED_DIR)/dont_use.txt,$(SYNTH_SETTINGS))
+
+$(SYNTH_DIR)/inputs.sha256: $(APPROVED_DIR)/dont_use.txt
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -f $@
+	$(call run_synthesis,$(TOP),$(SYNTH_DIR),$(RTL_FILES),constraints/func.sdc,$(APPROVED_DIR)/dont_use.txt)
+	@$(call synthesis_summary,$(SYNTH_DIR))
+
+cells: $(NETLIST)
+	@grep -E '^(cells|registers|area) ' $(SYNTH_DIR)/results.txt
+	@$(PYTHON) scripts/vt_report.py $(NETLIST) --approved $(APPROVED_DIR)/approved.txt --out $(SYNTH_DIR)/$(TOP).vt.tsv \
+	  | sed -n '/^top /,$$p'
+
+# HAND-OFF CHECKS
+# Any netlist: make vt VT_NETLIST=path/to/netlist.v
+VT_NETLIST ?= $(NETLIST)
+VT_OUT ?= $(SYNTH_DIR)/$(TOP).vt.tsv
+
+vt: $(VT_NETLIST) $(APPROVED_DIR)/approved.txt
+	$(PYTHON) scripts/vt_report.py $(VT_NETLIST) --approved $(APPROVED_DIR)/approved.txt --out $(VT_OUT)
+
+# LAYOUT
+-include flow/flow.mk
+
+FORCE:
