@@ -62,4 +62,4 @@ export TNS_END_PERCENT       = 100
 export SKIP_REPORT_METRICS   = 0
 
 # CLOCK TREE, ROUTING AND FINISHING
-include $(FLOW_DIR)config_back.mk
+-include $(FLOW_DIR)config_back.mk

@@ -88,4 +88,4 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py $<
 
 # CLOCK TREE, ROUTING AND FINISHING
-include $(FLOW_SCRIPTS)/back.mk
+-include $(FLOW_SCRIPTS)/back.mk
