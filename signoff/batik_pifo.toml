@@ -15,6 +15,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# SHIFT-MODE PORT BUDGETS
+# The functional ports keep their budgets in shift mode too, since their
+# paths still run at the shift clock there.
+[[timing.port]]
+name = "enq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.455]
+output_ns = [0.0, 0.455]
+
+[[timing.port]]
+name = "deq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.364]
+output_ns = [0.0, 0.364]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 0.900]
+output_ns = [0.0, 0.900]
+
 # MACROS
 [[macro]]
 name = "fakeregfile_32x46"
