@@ -64,4 +64,24 @@ vt: $(VT_NETLIST) $(APPROVED_DIR)/approved.txt
 # LAYOUT
 -include flow/flow.mk
 
+# VERIFICATION
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+
+.PHONY: model-test bench early ci
+
+model-test:
+	$(PYTHON) -m unittest discover -s model -t .
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
+
+early: $(FLOW_RESULTS)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
+
+# CONTINUOUS INTEGRATION
+# The function checks, then the flow at full size as far as it goes, the early
+# sign-off run on the placed layout and the floorplan and scan check.
+ci: model-test bench place early check-floorplan
+
 FORCE:
