@@ -1,0 +1,44 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is setup at SS unless
+the row says otherwise; hold is at FF. Area is the standard-cell and macro
+area over the L-shaped core. A record of each run that decided something
+stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - r01
+     - 0209352
+     - synthesis
+     - +2 (estimate)
+     - 0 (estimate)
+     - not timed
+     - n/a
+     - n/a
+     - 13,944 um2 with macros, 24,506 cells
+     - `r01_first_synthesis.rst`_
+   * - r02
+     - 8a3c569
+     - detailed placement
+     - -35.4
+     - -988
+     - not timed (ideal clocks)
+     - 1,656 tracks at a trial global route
+     - not routed
+     - 15,110 um2, 41.9% of the core
+     - `r02_first_placement.rst`_
+
+.. _r01_first_synthesis.rst: r01_first_synthesis.rst
+.. _r02_first_placement.rst: r02_first_placement.rst
