@@ -127,8 +127,10 @@ module pifo_rank_unit_tb;
   bit  insert_seen = 1'b0;
   bit  scrub_due = 1'b0;
   bit  scrub_pause = 1'b0;
-  bit  previous_override = 1'b0;
+  bit  previous_path_empty = 1'b0;
   logic [RANK_BITS-1:0] previous_vtime = '0;
+  int  path_empty_hits = 0;
+  int  lag_cases = 0;
 
   // Bench knobs
   int  grant_percent = 100;
@@ -136,6 +138,9 @@ module pifo_rank_unit_tb;
   bit  drain_silently = 1'b0;
   bit  vtime_push = 1'b0;
   logic [RANK_BITS-1:0] vtime_target = '0;
+  int  extract_now = 0;
+  logic [1:0] result_pipe = '0;            // extract granted, root working
+  logic [RANK_BITS-1:0] result_pipe_rank [2];
   bit  weight_write_pending = 1'b0;
   logic [FLOW_BITS-1:0] pending_weight_flow = '0;
   logic [WINV_BITS-1:0] pending_weight_value = '0;
@@ -184,7 +189,7 @@ module pifo_rank_unit_tb;
     tree_flow.delete();
     insert_seen = 1'b0;
     scrub_due = 1'b0;
-    previous_override = 1'b0;
+    previous_path_empty = 1'b0;
     previous_vtime = '0;
   endtask
 
@@ -211,16 +216,31 @@ module pifo_rank_unit_tb;
     end
     request = expected.pop_front();
     tag = model_tag[request.flow];
-    use_tag = live(tag, previous_vtime) && !previous_override;
+    use_tag = live(tag, previous_vtime);
     base = use_tag ? tag : previous_vtime;
     finish = base + increment_of(request.len, request.winv, request.shift);
     finish_alternative = base + increment_of(request.len, request.winv_alternative, request.shift);
 
+    // With the tree and the extract path empty, V has taken every rank, and
+    // the request may be stamped from V whatever its tag says.
+    if (previous_path_empty && use_tag) begin
+      logic [RANK_BITS-1:0] from_vtime;
+      logic [RANK_BITS-1:0] from_vtime_alternative;
+      from_vtime = previous_vtime + increment_of(request.len, request.winv, request.shift);
+      from_vtime_alternative = previous_vtime + increment_of(request.len, request.winv_alternative, request.shift);
+      if (insert_rank === from_vtime || (request.has_alternative && insert_rank === from_vtime_alternative)) begin
+        finish = from_vtime;
+        finish_alternative = from_vtime_alternative;
+        use_tag = 1'b0;
+        path_empty_hits++;
+      end
+    end
+
     if (insert_flow !== request.flow) begin
       report_error($sformatf("insert flow %0d, expected %0d", insert_flow, request.flow));
     end else if (insert_rank !== finish && !(request.has_alternative && insert_rank === finish_alternative)) begin
-      report_error($sformatf("flow %0d rank %0d, expected %0d (tag %0d, V %0d, override %0d)",
-                             request.flow, insert_rank, finish, tag, previous_vtime, previous_override));
+      report_error($sformatf("flow %0d rank %0d, expected %0d (tag %0d, V %0d, path empty %0d)",
+                             request.flow, insert_rank, finish, tag, previous_vtime, previous_path_empty));
     end
     if (use_tag && RANK_BITS'(insert_rank - previous_vtime) >= RANK_BITS'(65536)) begin
       report_error($sformatf("flow %0d admitted at rank %0d outside the window of V %0d",
@@ -260,6 +280,15 @@ module pifo_rank_unit_tb;
       end else if (sweep_cycles != 0) begin
         last_sweep_cycles = sweep_cycles;
         sweep_cycles = 0;
+      end
+
+      // Table hazard
+      // The macro returns unknown data for a read of the word written at the
+      // same edge, which its model turns into a lost write, so it is checked here.
+      for (int b = 0; b < TABLE_BANKS; b++) begin
+        if (u_rank.read_enable[b] && u_rank.write_enable[b] && u_rank.read_word == u_rank.write_word) begin
+          report_error($sformatf("bank %0d word %0d read and written at one edge", b, u_rank.read_word));
+        end
       end
 
       // Virtual time
@@ -306,7 +335,7 @@ module pifo_rank_unit_tb;
       // Scrub coverage
       // A tag that V passes by 2^18 - 2^16 without a scrub looks live again, so
       // the bench holds V within a bound of the oldest scrubbed row.
-      if (u_rank.scrub_write) begin
+      if (u_rank.scrub_commit) begin
         if (RANK_BITS'(vtime - scrub_vtime[u_rank.scrub_row_q]) > RANK_BITS'(SCRUB_LAG_LIMIT)) begin
           report_error($sformatf("row %0d scrubbed after V moved %0d", u_rank.scrub_row_q,
                                  RANK_BITS'(vtime - scrub_vtime[u_rank.scrub_row_q])));
@@ -342,15 +371,22 @@ module pifo_rank_unit_tb;
       end
     end
     previous_vtime = vtime;
-    previous_override = tree_empty && !insert_valid;
+    previous_path_empty = tree_empty && !insert_valid && !result_valid && result_pipe == '0;
   end
 
   // ARBITER AND TREE
   // Grants and extracts are drawn at the falling edge. An extract takes the
-  // entry that is first in serial order.
+  // entry that is first in serial order. As in the block, the occupancy drops
+  // one edge after the grant, the result register loads one edge later, and V
+  // one edge after that.
   always @(negedge clk) begin
     insert_grant <= insert_valid && ($urandom_range(99) < grant_percent);
-    result_valid <= 1'b0;
+    tree_empty <= tree_rank.size() == 0;
+    result_valid <= result_pipe[1];
+    result_rank <= result_pipe_rank[1];
+    result_pipe[1] = result_pipe[0];
+    result_pipe_rank[1] = result_pipe_rank[0];
+    result_pipe[0] = 1'b0;
     if (vtime_push) begin
       result_valid <= 1'b1;
       result_rank <= vtime_target;
@@ -358,7 +394,7 @@ module pifo_rank_unit_tb;
     end else if (drain_silently) begin
       tree_rank.delete();
       tree_flow.delete();
-    end else if (tree_rank.size() != 0 && !scrub_pause && $urandom_range(99) < extract_percent) begin
+    end else if (tree_rank.size() != 0 && (extract_now != 0 || (!scrub_pause && $urandom_range(99) < extract_percent))) begin
       int first;
       first = 0;
       foreach (tree_rank[i]) begin
@@ -366,12 +402,14 @@ module pifo_rank_unit_tb;
           first = i;
         end
       end
-      result_valid <= 1'b1;
-      result_rank <= tree_rank[first];
+      result_pipe[0] = 1'b1;
+      result_pipe_rank[0] = tree_rank[first];
       tree_rank.delete(first);
       tree_flow.delete(first);
+      if (extract_now != 0) begin
+        extract_now--;
+      end
     end
-    tree_empty <= tree_rank.size() == 0;
   end
 
   // STIMULUS TASKS
@@ -412,10 +450,10 @@ module pifo_rank_unit_tb;
     int saved;
     saved = extract_percent;
     extract_percent = 100;
-    while (tree_rank.size() != 0 || insert_valid) begin
+    while (tree_rank.size() != 0 || insert_valid || result_pipe != '0) begin
       @(negedge clk);
     end
-    idle(2);
+    idle(3);
     extract_percent = saved;
   endtask
 
@@ -552,6 +590,37 @@ module pifo_rank_unit_tb;
     send(12'd40, 14'd64);
     drain();
 
+    // The tree empties while V still waits for the last extracted rank. The
+    // flow's next packet reaches the finish stage at every offset around it.
+    for (int offset = 0; offset < 8; offset++) begin
+      int rank_count;
+      empty_tree();
+      send(12'h2A5, 14'd900);
+      drain();
+      rank_count = ranks_checked;
+      fork
+        send(12'h2A5, 14'd100);
+        begin
+          idle(offset);
+          extract_now = 1;
+        end
+      join
+      drain();
+      idle(4);
+      if (ranks_checked != rank_count + 1) begin
+        report_error("lag case lost its insert");
+      end
+      lag_cases++;
+    end
+    empty_tree();
+
+    // Smallest increment: 72 x 14 >> 10 is 0 and is raised to 1
+    weight_set(12'd2001, 14'd14);
+    shift = 4'd10;
+    repeat (4) send(12'd2001, 14'd72);
+    drain();
+    shift = SHIFT_BITS'(SHIFT_RESET);
+
     // Weight write with requests of that flow held in flight
     grant_percent = 0;
     repeat (5) send(12'd900, 14'd1000);
@@ -673,8 +742,8 @@ module pifo_rank_unit_tb;
     drain();
 
     // SUMMARY
-    $display("pifo_rank_unit_tb: %0d ranks checked, %0d wait cycles, %0d read collisions, %0d in-flight weight changes, %0d cycles",
-             ranks_checked, waits_seen, collisions_seen, weight_hits_in_flight, cycles);
+    $display("pifo_rank_unit_tb: %0d ranks checked, %0d wait cycles, %0d read collisions, %0d in-flight weight changes, %0d ranks from V on an empty path, %0d lag cases, %0d cycles",
+             ranks_checked, waits_seen, collisions_seen, weight_hits_in_flight, path_empty_hits, lag_cases, cycles);
     if (errors != 0 || ranks_checked < RANDOM_REQUESTS) begin
       $display("pifo_rank_unit_tb FAIL: %0d errors", errors);
       $fatal(1, "pifo_rank_unit_tb failed");
