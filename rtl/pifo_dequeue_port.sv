@@ -1,0 +1,113 @@
+// Dequeue port: request register with entry claims, and the result register.
+module pifo_dequeue_port (
+  input  logic                                clk,
+  input  logic                                rst,
+  input  logic                                core_rst_n,     // raw, forces the outputs low
+  input  logic                                scan_en,
+
+  // REQUEST
+  input  logic                                deq_req_valid,
+  output logic                                deq_req_ready,
+
+  // RESULT
+  output logic                                deq_rsp_valid,
+  output logic [pifo_pkg::FLOW_BITS-1:0]      deq_rsp_flow,
+  output logic [pifo_pkg::RANK_BITS-1:0]      deq_rsp_rank,
+
+  // ARBITER
+  output logic                                extract_valid,
+  input  logic                                extract_grant,
+  input  logic                                extract_turn_next,
+  input  logic                                insert_grant,
+
+  // TREE
+  input  logic                                op_valid,
+  input  logic                                op_insert,
+  input  logic [pifo_pkg::RANK_BITS-1:0]      extract_rank,
+  input  logic [pifo_pkg::FLOW_BITS-1:0]      extract_flow,
+
+  // VIRTUAL TIME UPDATE
+  output logic                                result_valid,
+  output logic [pifo_pkg::RANK_BITS-1:0]      result_rank
+);
+
+  import pifo_pkg::*;
+
+  logic                      ready_q;
+  logic                      request_accept;
+  logic                      request_next;
+  logic [OCCUPANCY_BITS-1:0] unclaimed;
+  logic [OCCUPANCY_BITS-1:0] unclaimed_next;
+  logic                      result_load;
+  logic                      result_clk;
+  logic [FLOW_BITS-1:0]      result_flow;
+
+  // REQUEST REGISTER
+  assign request_accept = deq_req_valid & ready_q;
+  assign request_next = request_accept | (extract_valid & ~extract_grant);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      extract_valid <= 1'b0;
+    end else begin
+      extract_valid <= request_next;
+    end
+  end
+
+  // CLAIMS
+  always_comb begin
+    unclaimed_next = unclaimed;
+    if (insert_grant & ~request_accept) begin
+      unclaimed_next = unclaimed + 1'b1;
+    end else if (~insert_grant & request_accept) begin
+      unclaimed_next = unclaimed - 1'b1;
+    end
+  end
+
+  // Ready is promised a cycle ahead, so a held request must be sure to win
+  // its arbitration in that cycle before the register can take another.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      unclaimed <= '0;
+      ready_q <= 1'b0;
+    end else begin
+      unclaimed <= unclaimed_next;
+      ready_q <= (unclaimed_next != '0) & (~request_next | extract_turn_next);
+    end
+  end
+
+  assign deq_req_ready = ready_q & core_rst_n;
+
+  // RESULT REGISTER
+  assign result_load = op_valid & ~op_insert;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= result_load;
+    end
+  end
+
+  pifo_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_load | rst),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    if (rst) begin
+      result_rank <= '0;
+      result_flow <= '0;
+    end else begin
+      result_rank <= extract_rank;
+      result_flow <= extract_flow;
+    end
+  end
+
+  assign deq_rsp_valid = result_valid & core_rst_n;
+  assign deq_rsp_rank = result_rank;
+  assign deq_rsp_flow = result_flow;
+
+endmodule
