@@ -56,7 +56,6 @@ module batik_pifo (
   logic [FLOW_BITS-1:0]      insert_flow;
   logic                      extract_valid;
   logic                      extract_grant;
-  logic                      extract_turn_next;
   logic                      op_valid;
   logic                      op_insert;
   logic [RANK_BITS-1:0]      op_rank;
@@ -156,7 +155,6 @@ module batik_pifo (
     .insert_grant      (insert_grant),
     .extract_valid     (extract_valid),
     .extract_grant     (extract_grant),
-    .extract_turn_next (extract_turn_next),
     .op_valid          (op_valid),
     .op_insert         (op_insert),
     .op_rank           (op_rank),
@@ -190,7 +188,6 @@ module batik_pifo (
     .deq_rsp_rank      (deq_rsp_rank),
     .extract_valid     (extract_valid),
     .extract_grant     (extract_grant),
-    .extract_turn_next (extract_turn_next),
     .insert_grant      (insert_grant),
     .op_valid          (op_valid),
     .op_insert         (op_insert),

@@ -12,7 +12,6 @@ module pifo_arbiter (
   // EXTRACT REQUEST FROM THE DEQUEUE PORT
   input  logic                                extract_valid,
   output logic                                extract_grant,
-  output logic                                extract_turn_next,  // a waiting extract wins next cycle
 
   // GRANT REGISTER TO THE TREE
   output logic                                op_valid,
@@ -38,7 +37,6 @@ module pifo_arbiter (
   assign insert_allowed = insert_valid & ~tree_full;
   assign insert_grant = insert_allowed & (~extract_valid | ~insert_went_last);
   assign extract_grant = extract_valid & (~insert_allowed | insert_went_last);
-  assign extract_turn_next = insert_grant | (insert_went_last & ~extract_grant);
 
   always_ff @(posedge clk) begin
     if (rst) begin

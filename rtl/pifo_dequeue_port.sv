@@ -17,7 +17,6 @@ module pifo_dequeue_port (
   // ARBITER
   output logic                                extract_valid,
   input  logic                                extract_grant,
-  input  logic                                extract_turn_next,
   input  logic                                insert_grant,
 
   // TREE
@@ -35,24 +34,30 @@ module pifo_dequeue_port (
 
   logic                      ready_q;
   logic                      request_accept;
-  logic                      request_next;
+  logic [1:0]                held;             // accepted requests not yet granted
+  logic [1:0]                held_next;
   logic [OCCUPANCY_BITS-1:0] unclaimed;
   logic [OCCUPANCY_BITS-1:0] unclaimed_next;
   logic                      result_load;
   logic                      result_clk;
   logic [FLOW_BITS-1:0]      result_flow;
 
-  // REQUEST REGISTER
+  // REQUEST REGISTERS
+  // Two requests can wait, so the port takes one every cycle while the tree
+  // drains. A second request waits behind the first for at most one lost
+  // arbitration, which keeps the extract latency within 4 cycles.
   assign request_accept = deq_req_valid & ready_q;
-  assign request_next = request_accept | (extract_valid & ~extract_grant);
+  assign held_next = held + {1'b0, request_accept} - {1'b0, extract_grant};
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      extract_valid <= 1'b0;
+      held <= '0;
     end else begin
-      extract_valid <= request_next;
+      held <= held_next;
     end
   end
+
+  assign extract_valid = held != '0;
 
   // CLAIMS
   always_comb begin
@@ -64,15 +69,13 @@ module pifo_dequeue_port (
     end
   end
 
-  // Ready is promised a cycle ahead, so a held request must be sure to win
-  // its arbitration in that cycle before the register can take another.
   always_ff @(posedge clk) begin
     if (rst) begin
       unclaimed <= '0;
       ready_q <= 1'b0;
     end else begin
       unclaimed <= unclaimed_next;
-      ready_q <= (unclaimed_next != '0) & (~request_next | extract_turn_next);
+      ready_q <= (unclaimed_next != '0) & (held_next != 2'd2);
     end
   end
 

@@ -33,7 +33,6 @@ module pifo_control_tb;
   logic                      insert_grant;
   logic                      extract_valid;
   logic                      extract_grant;
-  logic                      extract_turn_next;
   logic                      op_valid;
   logic                      op_insert;
   logic [RANK_BITS-1:0]      op_rank;
@@ -59,7 +58,6 @@ module pifo_control_tb;
     .insert_grant      (insert_grant),
     .extract_valid     (extract_valid),
     .extract_grant     (extract_grant),
-    .extract_turn_next (extract_turn_next),
     .op_valid          (op_valid),
     .op_insert         (op_insert),
     .op_rank           (op_rank),
@@ -80,7 +78,6 @@ module pifo_control_tb;
     .deq_rsp_rank      (deq_rsp_rank),
     .extract_valid     (extract_valid),
     .extract_grant     (extract_grant),
-    .extract_turn_next (extract_turn_next),
     .insert_grant      (insert_grant),
     .op_valid          (op_valid),
     .op_insert         (op_insert),
@@ -189,7 +186,7 @@ module pifo_control_tb;
     end else begin
       checks++;
       if ($isunknown({insert_grant, extract_grant, op_valid, occupancy, tree_empty, deq_req_ready,
-                      deq_rsp_valid, deq_rsp_rank, deq_rsp_flow, extract_turn_next})) begin
+                      deq_rsp_valid, deq_rsp_rank, deq_rsp_flow})) begin
         fail("unknown value on a control output");
       end
       insert_allowed = insert_valid && model_occupancy < CAPACITY;
@@ -247,7 +244,7 @@ module pifo_control_tb;
           fail("result without a request");
         end else begin
           latency = cycle - 1 - granted_edges.pop_front();
-          if (latency != expected_latency[0] || latency < 2 || latency > 3) begin
+          if (latency != expected_latency[0] || latency < 2 || latency > 4) begin
             fail($sformatf("extract latency %0d, expected %0d", latency, expected_latency[0]));
           end
           latency_count[latency]++;
@@ -404,8 +401,8 @@ module pifo_control_tb;
     if (full_stalls < 50 || contested < 1000) begin
       fail("full or contested cycles not reached");
     end
-    $display("latency 2: %0d, latency 3: %0d, contested cycles: %0d, cycles held at full: %0d",
-             latency_count[2], latency_count[3], contested, full_stalls);
+    $display("latency 2: %0d, latency 3: %0d, latency 4: %0d, contested cycles: %0d, cycles held at full: %0d",
+             latency_count[2], latency_count[3], latency_count[4], contested, full_stalls);
     if (errors != 0) begin
       $display("pifo_control_tb FAIL: %0d errors in %0d checked cycles", errors, checks);
       $fatal(1, "pifo_control_tb failed");
