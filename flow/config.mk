@@ -47,14 +47,18 @@ export IO_PLACER_V        = M5
 # each of them; 0 puts them on the outer edges beside the notch.
 export PNR_NOTCH_PINS ?= 0
 
-# Row cut-back around macros, in microns. Channels between facing macros are
-# 16.2 um, so the rows left in them are 14.04 um wide and still get taps.
+# Row cut-back around macros, in microns. The tap cells are also the rows'
+# end caps, so even the 6.5 um rows of the flow table's channels get a tap
+# at each end.
 export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 1.08 1.08
 
 # PLACEMENT
-export PLACE_DENSITY         = 0.62
+# Macros take 43% of the core and the cells under a third of the rest. At
+# 0.62 the placer spread the root over the corner and its own paths missed
+# by 20 ps; at 0.70 they meet.
+export PLACE_DENSITY         = 0.70
 export GPL_TIMING_DRIVEN     = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)scan_stitch.tcl

@@ -42,7 +42,7 @@ define stage_key
 	fi
 endef
 
-.PHONY: floorplan place layout-picture check-floorplan FORCE
+.PHONY: floorplan place layout-picture check-floorplan power-grid FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -83,9 +83,26 @@ $(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/picture.tcl
 # The check must first be seen to catch a pin moved off its edge.
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	sed -f tests/cases/pin_off_edge.sed $< > $(FLOW_WORK)/pin_off_edge.def
-	! $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/pin_off_edge.def > $(FLOW_WORK)/pin_off_edge.log
+	! PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/pin_off_edge.def \
+		> $(FLOW_WORK)/pin_off_edge.log
 	grep '^FAIL pins enqueue' $(FLOW_WORK)/pin_off_edge.log
-	$(PYTHON) scripts/check_floorplan.py $<
+	PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $<
+
+# POWER GRID
+# Connection and static drop of both supplies on the placed design. The
+# check must first be seen to catch a register file left off the grid.
+GRID_REPORT = $(FLOW_WORK)/reports/3_power_grid.rpt
+
+power-grid: $(FLOW_RESULTS)/3_place.def
+	rm -f $(GRID_REPORT) $(FLOW_WORK)/reports/3_power_grid_fault.rpt
+	PNR_GRID_FAULT=1 $(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/power_grid.tcl \
+		RUN_LOG_NAME_STEM=3_power_grid_fault > /dev/null
+	mv $(GRID_REPORT) $(FLOW_WORK)/reports/3_power_grid_fault.rpt
+	grep '^FAIL VDD macros' $(FLOW_WORK)/reports/3_power_grid_fault.rpt
+	$(FLOW_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/power_grid.tcl \
+		RUN_LOG_NAME_STEM=3_power_grid > /dev/null
+	cat $(GRID_REPORT)
+	grep -q '^POWER GRID PASS' $(GRID_REPORT)
 
 # CLOCK TREE, ROUTING AND FINISHING
 -include $(FLOW_SCRIPTS)/back.mk

@@ -9,18 +9,19 @@ set ::core_x0 [expr { double([$core xMin]) / $dbu }]
 set ::core_y0 [expr { double([$core yMin]) / $dbu }]
 set core_x1 [expr { double([$core xMax]) / $dbu }]
 set core_y1 [expr { double([$core yMax]) / $dbu }]
+set ::site_width 0.054
+set ::row_height 0.27
+set ::pin_pitch 0.048
+
 # The notch's inner corner is the one die vertex off the bounding box; the
 # core's corner lies one margin further in.
 set die [$block getDieArea]
 foreach point [[$block getDieAreaPolygon] getPoints] {
   lassign $point x y
   if { $x > [$die xMin] && $x < [$die xMax] && $y > [$die yMin] && $y < [$die yMax] } {
-    set ::notch_y [expr { double($y) / $dbu }]
+    set notch_x [expr { double($x) / $dbu - $::core_x0 }]
   }
 }
-set ::site_width 0.054
-set ::row_height 0.27
-set ::pin_pitch 0.048
 
 proc snap_x { x direction } {
   set sites [expr { ($x - $::core_x0) / $::site_width }]
@@ -40,6 +41,13 @@ proc snap_y { y direction } {
     }
     incr rows $step
   }
+}
+
+# Stacked macros keep the M4 alignment, so each one takes its height rounded
+# up to a multiple of 2.16 um.
+proc stack_pitch { height } {
+  set step 2.16
+  return [expr { ceil($height / $step - 1e-6) * $step }]
 }
 
 # QUERIES
@@ -62,25 +70,36 @@ proc macros_named { pattern } {
   return [lsort -integer -index 0 [lsort -integer -index 1 $found]]
 }
 
-proc place_fixed { inst x y orientation } {
-  place_macro -macro_name [$inst getName] -location [list $x $y] \
-    -orientation $orientation -exact
-  $inst setPlacementStatus FIRM
+proc insts_of { entries } {
+  return [lmap entry $entries { lindex $entry 2 }]
 }
 
-proc place_column { insts x y_start pitch orientation } {
-  set y $y_start
+proc size_of { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr { double([$master getWidth]) / $dbu }] [expr { double([$master getHeight]) / $dbu }]]
+}
+
+# A column stands on x (its west edge) and y (its lowest macro). Its macros
+# share the back edge, the east edge in R0 and the west edge in MY, so that
+# no sliver of rows is left between two columns standing back to back.
+proc place_column { insts x y orientation } {
+  set width 0
   foreach inst $insts {
-    place_fixed $inst $x $y $orientation
-    set y [expr { $y + $pitch }]
+    set width [expr { max($width, [lindex [size_of $inst] 0]) }]
   }
-}
-
-# Stacked macros keep the M4 alignment, so their pitch is the macro height
-# rounded up to a multiple of 2.16 um.
-proc stack_pitch { height } {
-  set step 2.16
-  return [expr { ceil($height / $step - 1e-6) * $step }]
+  foreach inst $insts {
+    lassign [size_of $inst] macro_width macro_height
+    set macro_x $x
+    if { $orientation eq "R0" } {
+      set macro_x [snap_x [expr { $x + $width - $macro_width }] down]
+    }
+    place_macro -macro_name [$inst getName] -location [list $macro_x $y] \
+      -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    set y [expr { $y + [stack_pitch $macro_height] }]
+  }
+  return [expr { $x + $width }]
 }
 
 set separator {[./]}
@@ -106,77 +125,102 @@ if { $all_macros != 44 } {
   utl::error FLW 921 "macros: the design holds $all_macros macros, expected 44"
 }
 
-proc insts_of { entries } {
-  return [lmap entry $entries { lindex $entry 2 }]
+set level1 [insts_of $level1]
+set level2 [insts_of $level2]
+set table [insts_of $table]
+
+# Level 3 is grouped by macro index: macro i of every bank holds the same
+# 64 bits of the leaf word, so its write data and the first stage of its
+# read mux stay within one pair.
+proc level3_index { entries index } {
+  set found {}
+  foreach entry [lsort -integer -index 0 $entries] {
+    if { [lindex $entry 1] == $index } {
+      lappend found [lindex $entry 2]
+    }
+  }
+  return $found
 }
 
 # PLACEMENT
 # Every macro has its pins on its west edge in R0. Columns come in facing
-# pairs, MY on the west and R0 on the east of a 16.2 um channel that holds
-# their stage's logic; pairs stand back to back.
-set channel 16.2
+# pairs, MY on the west and R0 on the east of a channel that holds the logic
+# they serve, and pairs stand back to back. The tap cells also serve as end
+# caps, so the rows of the narrower channels still get a tap at each end.
+# Over the macros only M5 to M7 are free, and M6 alone runs east-west, so a
+# column is a wall for horizontal wires: logic that talks a lot stays on one
+# side of it.
 set wide 8.36
 set narrow 6.08
-set tall 33.6
+set table_channel 8.64
+set north_channel 9.72
+set arm_channel 12.15
+set level1_channel 36.18
+set level2_channel 34.02
+set tall_pitch [stack_pitch 33.6]
 
-# Tiers of 33.6 um macros stand 4.32 um apart, so that M2 and M4 wires can
-# cross a column between them; over the macros only M6 runs east-west.
-set tier_pitch [expr { [stack_pitch $tall] + 4.32 }]
-set tier_bottom [snap_y $::core_y0 up]
-
-# LEVEL 3
-# Three pairs in the south arm under the notch, from the east edge; the
-# fourth pair stands just west of the notch's inner corner. Bank b fills
-# pair 3 - b, its first two macros in the west column, the bottom tier first.
-set east [expr { $core_x1 }]
-set level3_west ""
-for { set pair 0 } { $pair < 4 } { incr pair } {
-  set bank [expr { 3 - $pair }]
-  set bank_insts [insts_of [lsearch -all -inline -index 0 $level3 $bank]]
-  set x_r0 [snap_x [expr { $east - $wide }] down]
-  set x_my [snap_x [expr { $x_r0 - $channel - $wide }] down]
-  place_column [lrange $bank_insts 0 1] $x_my $tier_bottom $tier_pitch MY
-  place_column [lrange $bank_insts 2 3] $x_r0 $tier_bottom $tier_pitch R0
-  set east $x_my
-  set level3_west $x_my
-}
-
-# LEVEL 1
-# West of the level-3 pair, four macros in the west column and three in the
-# east one, top-aligned just under the notch's south edge height.
-set pitch1 [stack_pitch 16.8]
-set level1_insts [insts_of $level1]
-set x_r0 [snap_x [expr { $level3_west - $narrow }] down]
-set x_my [snap_x [expr { $x_r0 - $channel - $narrow }] down]
-set corner_y [expr { $::notch_y - $::core_y0 }]
-set level1_bottom [snap_y [expr { $corner_y - 3 * $pitch1 - 16.8 }] down]
-place_column [lrange $level1_insts 0 3] $x_my $level1_bottom $pitch1 MY
-place_column [lrange $level1_insts 4 6] $x_r0 [expr { $level1_bottom + $pitch1 }] $pitch1 R0
-set level1_west $x_my
-
-# LEVEL 2
-# West of level 1, three macros in the west column and two in the east one,
-# from the bottom tier up.
-set pitch2 [stack_pitch 28.0]
-set level2_insts [insts_of $level2]
-set x_r0 [snap_x [expr { $level1_west - $wide }] down]
-set x_my [snap_x [expr { $x_r0 - $channel - $wide }] down]
-place_column [lrange $level2_insts 0 2] $x_my $tier_bottom $pitch2 MY
-place_column [lrange $level2_insts 3 4] $x_r0 [expr { $tier_bottom + $pitch2 }] $pitch2 R0
-
-# FLOW TABLE
-# Two tiers along the north edge of the west arm, four pairs from the west
-# edge, so that the channels open down to the rank unit. Bank b sits in pair
-# b / 4, the even banks of a pair in its west column.
-set table_top [snap_y [expr { $core_y1 - $tall }] down]
-set table_bottom [snap_y [expr { $table_top - $tier_pitch }] down]
-set table_insts [insts_of $table]
+# NORTH BAND
+# Two tiers along the north edge of the west arm. The flow table fills four
+# pairs from the west edge, with bank b in pair b / 4 and the even banks of
+# a pair in its west column, and the rank unit sits under it. Level-3 macros
+# 3 stand as one pair against the notch, their channel open down to the
+# inner corner.
+set north_top [snap_y [expr { $core_y1 - 33.6 }] down]
+set north_bottom [expr { $north_top - $tall_pitch }]
 set west $::core_x0
 for { set pair 0 } { $pair < 4 } { incr pair } {
-  set banks [lrange $table_insts [expr { 4 * $pair }] [expr { 4 * $pair + 3 }]]
+  set banks [lrange $table [expr { 4 * $pair }] [expr { 4 * $pair + 3 }]]
   set x_my [snap_x $west up]
-  set x_r0 [snap_x [expr { $x_my + $wide + $channel }] up]
-  place_column [list [lindex $banks 0] [lindex $banks 2]] $x_my $table_bottom $tier_pitch MY
-  place_column [list [lindex $banks 1] [lindex $banks 3]] $x_r0 $table_bottom $tier_pitch R0
-  set west [expr { $x_r0 + $wide }]
+  set x_r0 [snap_x [expr { $x_my + $wide + $table_channel }] up]
+  place_column [list [lindex $banks 0] [lindex $banks 2]] $x_my $north_bottom MY
+  set west [place_column [list [lindex $banks 1] [lindex $banks 3]] $x_r0 $north_bottom R0]
+
+  # The placer filled these channels with rank-unit logic, whose wires to
+  # the next channel then overflowed M6 over the macros. A soft blockage
+  # keeps global placement out of them above the lower tier's read-data
+  # pins; hold buffers and repair may still use the rows.
+  create_blockage -soft -region [list [expr { $x_my + $wide }] [expr { $north_bottom + 9.6 }] \
+    $x_r0 $core_y1]
 }
+
+set x_r0 [snap_x [expr { $notch_x - $wide }] down]
+set x_my [snap_x [expr { $x_r0 - $north_channel - $wide }] down]
+if { $x_my < $west - 1e-6 } {
+  utl::error FLW 922 "macros: the north band is [format %.2f [expr { $west - $x_my }]] um short"
+}
+set pair_insts [level3_index $level3 3]
+place_column [lrange $pair_insts 0 1] $x_my $north_bottom MY
+place_column [lrange $pair_insts 2 3] $x_r0 $north_bottom R0
+
+# SOUTH ARM
+# Level-3 macros 0 to 2, one pair each, fill the arm from the east edge to
+# the corner line in two tiers from the south edge. The strip left under
+# the notch carries the wires from the channels' mouths to the corner and
+# the dequeue results to the east edge.
+set south_bottom [snap_y $::core_y0 up]
+set east $core_x1
+for { set index 2 } { $index >= 0 } { incr index -1 } {
+  set pair_insts [level3_index $level3 $index]
+  set x_r0 [snap_x [expr { $east - $wide }] down]
+  set x_my [snap_x [expr { $x_r0 - $arm_channel - $wide }] down]
+  place_column [lrange $pair_insts 0 1] $x_my $south_bottom MY
+  place_column [lrange $pair_insts 2 3] $x_r0 $south_bottom R0
+  set east $x_my
+}
+
+# LEVELS 1 AND 2
+# Westward from the corner line along the south edge: level 1 as a facing
+# pair around a wide channel, then level 2 as a facing pair back to back
+# with it, and level 2's fifth macro behind. The root sits over the short
+# level-1 column on the corner line, at the mouth of level 1's channel.
+# Level 2's columns stay under the rank unit's band.
+set x_r0 [snap_x [expr { $notch_x - $narrow }] down]
+set x_my [snap_x [expr { $x_r0 - $level1_channel - $narrow }] down]
+place_column [lrange $level1 4 6] $x_r0 $south_bottom R0
+place_column [lrange $level1 0 3] $x_my $south_bottom MY
+
+set x_r0 [snap_x [expr { $x_my - $wide }] down]
+set x_my [snap_x [expr { $x_r0 - $level2_channel - $wide }] down]
+place_column [lrange $level2 2 3] $x_r0 $south_bottom R0
+place_column [lrange $level2 0 1] $x_my $south_bottom MY
+place_column [list [lindex $level2 4]] [snap_x [expr { $x_my - $wide }] down] $south_bottom R0

@@ -84,17 +84,18 @@ proc place_row { edge start pitch names } {
 
 # ENQUEUE
 # West edge, level with the rank unit and below the flow table.
-place_row west [expr { $::corner_y - 30.0 }] 0.96 [concat \
+place_row west [expr { $::corner_y - 38.0 }] 0.96 [concat \
   enq_valid enq_ready [bus enq_flow] [bus enq_len]]
 
 # DEQUEUE AND CORE CLOCK
 # Their place is within 40 um of the notch's inner corner: requests on its
 # west-facing edge, the clock, reset and results on its south-facing edge.
 # The router takes the notch for an obstruction and marks each pin there
-# twice, a short and a line-end spacing, which no wire mends (DRT-9950). So
-# unless PNR_NOTCH_PINS is 1 they stand on the outer edges beside the notch:
+# twice, a short and a line-end spacing, which no wire mends. So unless
+# PNR_NOTCH_PINS is 1 they stand on the outer edges beside the notch:
 # requests, clock and reset on the north edge just west of it, results on the
-# east edge just south of it.
+# east edge just south of it, four M4 tracks apart, so that all 31 face the
+# strip between the level-3 macros and the notch rather than a macro's back.
 set requests {core_clk core_rst_n deq_req_valid deq_req_ready}
 set results [concat deq_rsp_valid [bus deq_rsp_flow] [bus deq_rsp_rank]]
 if { [info exists ::env(PNR_NOTCH_PINS)] && $::env(PNR_NOTCH_PINS) } {
@@ -103,7 +104,7 @@ if { [info exists ::env(PNR_NOTCH_PINS)] && $::env(PNR_NOTCH_PINS) } {
     [concat core_clk core_rst_n $results]
 } else {
   place_row north [expr { $::corner_x - 2.88 }] -0.96 $requests
-  place_row east [expr { $::corner_y - 1.92 }] -0.576 $results
+  place_row east [expr { $::corner_y - 1.92 }] -0.192 $results
 }
 
 # TEST

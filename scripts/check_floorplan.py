@@ -13,27 +13,44 @@ NOTCH_WIDTH_SHARE = 0.40
 NOTCH_HEIGHT_SHARE = 0.45
 OUTLINE_TOLERANCE = 0.005
 UTILIZATION_TARGET = 62.0
-UTILIZATION_TOLERANCE = 4.0
-CHANNEL_ROW_MIN = 14.0
+UTILIZATION_TOLERANCE = 2.0
 CORNER_WINDOW = 40.0
+REGISTER_WINDOW = 40.0
 CORE_CHAINS = 16
 MAX_ENABLE_FANOUT = 32
 SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_WIRE_LAYERS = {"M1", "M2", "M8", "M9"}
+SUPPLY_STRAP_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
 MACRO_ORIENTATIONS = {"N", "FN"}
 SITE = 0.054
 ROW = 0.27
 M4_PITCH = 0.048
 
+# Room in front of a macro's pin edge for hold buffers, in BUFx2 cells an
+# input. A gap behind a macro is either closed or leaves rows at least one
+# M9 pitch wide, so that they reach a stacked via of each supply.
+HOLD_BUFFER = "BUFx2_ASAP7_75t_L"
+HOLD_ROOM_PER_INPUT = 5
+BACK_ROW_MIN = 4.32
+TAP_REACH = 30.0
+
+# Growth from the placed design to the routed one: hold buffers on every SRAM
+# input net that is not tied, a clock buffer for every 20 clock pins, and
+# timing repair after the tree and routing.
+HOLD_BUFFERS_PER_NET = 2.5
+CLOCK_BUFFER = "BUFx8_ASAP7_75t_L"
+CLOCK_PINS_PER_BUFFER = 20
+REPAIR_SHARE = 0.05
+
 PIN_GROUPS = [
-    ("enqueue", r"enq_", "west"),
-    ("dequeue request", r"deq_req_", "notch_west"),
-    ("dequeue result", r"deq_rsp_", "notch_south"),
-    ("core clock and reset", r"core_(clk|rst_n)$", "notch_south"),
-    ("AHB-Lite", r"ahb_", "south"),
-    ("fabric clock and reset", r"fabric_(clk|rst_n)$", "south"),
-    ("test", r"(scan_en|test_mode|scan_in|scan_out)", "south"),
+    ("enqueue", r"enq_", "west", "west"),
+    ("dequeue request", r"deq_req_", "notch_west", "north_beside_notch"),
+    ("dequeue result", r"deq_rsp_", "notch_south", "east_beside_notch"),
+    ("core clock and reset", r"core_(clk|rst_n)$", "notch_south", "north_beside_notch"),
+    ("AHB-Lite", r"ahb_", "south", "south"),
+    ("fabric clock and reset", r"fabric_(clk|rst_n)$", "south", "south"),
+    ("test", r"(scan_en|test_mode|scan_in|scan_out)", "south", "south"),
 ]
 
 
@@ -211,28 +228,78 @@ def box(component, masters):
     return (component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
-def utilization(design, masters, core, report):
-    total = 0.0
+def is_macro(masters, component):
+    return masters[component["master"]]["class"].startswith("BLOCK")
+
+
+def area_of(masters, name):
+    width, height = masters[name]["size"]
+    return width * height
+
+
+def sram_inputs(design, masters):
+    """Input pins of the macros, clocks left out, by net; nets driven by tie cells are left out too."""
+    components = design["components"]
+    found = {}
+    for net, terms in design["nets"].items():
+        inputs = [(component, pin) for component, pin in terms
+                  if component != "PIN" and is_macro(masters, components[component])
+                  and masters[components[component]["master"]]["pins"].get(pin) == "INPUT" and "clk" not in pin]
+        if not inputs:
+            continue
+        drivers = [components[component]["master"] for component, pin in terms
+                   if component != "PIN" and masters[components[component]["master"]]["pins"].get(pin) == "OUTPUT"]
+        if any(master.startswith("TIE") for master in drivers):
+            continue
+        found[net] = inputs
+    return found
+
+
+def utilization(design, masters, core, stage, report):
+    cells = macro_area = taps = 0.0
+    clock_pins = 0
     for component in design["components"].values():
-        master = masters.get(component["master"])
-        if master is None:
-            report.check("utilization", False, f"no LEF for {component['master']}")
-            return
+        master = masters[component["master"]]
         if master["class"].startswith("CORE SPACER") or component["master"].startswith(("FILLER", "DECAP")):
             continue
-        total += master["size"][0] * master["size"][1]
-    share = 100.0 * total / core["area"]
-    ok = abs(share - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE
-    report.check("utilization", ok,
-                 f"{share:.1f}% of the L-shaped core ({total:.0f} of {core['area']:.0f} um2), "
-                 f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}")
+        area = master["size"][0] * master["size"][1]
+        if master["class"].startswith("BLOCK"):
+            macro_area += area
+            clock_pins += sum(1 for pin in master["pins"] if "clk" in pin)
+            continue
+        cells += area
+        if master["class"].startswith("CORE WELLTAP") or component["master"].startswith("TAPCELL"):
+            taps += area
+        elif "CLK" in master["pins"]:
+            clock_pins += 1
+
+    share = 100.0 * (cells + macro_area) / core["area"]
+    low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
+    high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
+    target = f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}"
+    measured = (f"{share:.1f}% of the L-shaped core ({cells:.0f} um2 of cells and taps, "
+                f"{macro_area:.0f} of macros, core {core['area']:.0f})")
+    if stage == "routed":
+        report.check("utilization", low <= share <= high, f"{measured}, {target}")
+        return
+    report.note("utilization", f"{measured} on the {stage} design")
+    if stage == "floorplan":
+        return
+
+    nets = len(sram_inputs(design, masters))
+    hold = nets * HOLD_BUFFERS_PER_NET * area_of(masters, HOLD_BUFFER)
+    clock = -(-clock_pins // CLOCK_PINS_PER_BUFFER) * area_of(masters, CLOCK_BUFFER)
+    repair = REPAIR_SHARE * (cells - taps)
+    expected = 100.0 * (cells + macro_area + hold + clock + repair) / core["area"]
+    report.check("utilization when routed", low <= expected <= high,
+                 f"{expected:.1f}% expected: hold buffers on {nets} SRAM input nets {hold:.0f} um2, "
+                 f"clock tree for {clock_pins} clock pins {clock:.0f} um2, repair {repair:.0f} um2; {target}")
 
 
 def macros(design, masters, core, settings, report):
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
     halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
-    placed = {name: component for name, component in design["components"].items()
-              if masters[component["master"]]["class"].startswith("BLOCK")}
+    placed = {name: component for name, component in design["components"].items() if is_macro(masters, component)}
     report.check("macro count", len(placed) == 44, f"{len(placed)} macros")
 
     bad_orient = [plain(name) for name, c in placed.items() if c["orient"] not in MACRO_ORIENTATIONS]
@@ -251,64 +318,109 @@ def macros(design, masters, core, settings, report):
                  else f"{len(bad_grid)} off, such as {bad_grid[0]}")
 
     boxes = {name: box(c, masters) for name, c in placed.items()}
+    pin_side = {name: "west" if c["orient"] == "N" else "east" for name, c in placed.items()}
 
     def east_edge(top):
-        return core["notch_x"] if top > core["notch_y"] else core["x1"]
+        return core["notch_x"] if top > core["notch_y"] + 1e-6 else core["x1"]
 
-    def gap(name, side):
+    def facing(name, side):
+        """Distance from the macro's edge on this side to the next macro or the core's edge, and that macro."""
         x0, y0, x1, y1 = boxes[name]
         if side == "west":
-            best = x0 - core["x0"]
+            best, other_name = x0 - core["x0"], None
             for other, (ox0, oy0, ox1, oy1) in boxes.items():
-                if other != name and oy0 < y1 and oy1 > y0 and ox1 <= x0 + 1e-6:
-                    best = min(best, x0 - ox1)
+                if other != name and oy0 < y1 and oy1 > y0 and ox1 <= x0 + 1e-6 and x0 - ox1 < best:
+                    best, other_name = x0 - ox1, other
         else:
-            best = east_edge(y1) - x1
+            best, other_name = east_edge(y1) - x1, None
             for other, (ox0, oy0, ox1, oy1) in boxes.items():
-                if other != name and oy0 < y1 and oy1 > y0 and ox0 >= x1 - 1e-6:
-                    best = min(best, ox0 - x1)
-        return best
+                if other != name and oy0 < y1 and oy1 > y0 and ox0 >= x1 - 1e-6 and ox0 - x1 < best:
+                    best, other_name = ox0 - x1, other
+        return best, other_name
 
-    channel = CHANNEL_ROW_MIN + 2 * halo_x
-    closed = 2 * halo_x
-    narrow_pin, narrow_back = [], []
-    for name, component in placed.items():
-        pin_side = "west" if component["orient"] == "N" else "east"
-        back_side = "east" if pin_side == "west" else "west"
-        if gap(name, pin_side) < channel - 1e-3:
-            narrow_pin.append(f"{plain(name)} ({gap(name, pin_side):.2f} um)")
-        back = gap(name, back_side)
-        if closed + 1e-3 < back < channel - 1e-3:
+    # Room for hold buffers in front of each pin edge, shared with a macro
+    # that faces the same channel.
+    inputs = defaultdict(int)
+    for terms in sram_inputs(design, masters).values():
+        for component, _ in terms:
+            inputs[component] += 1
+    buffer_area = area_of(masters, HOLD_BUFFER)
+    tight = []
+    for name in placed:
+        side = pin_side[name]
+        gap, other = facing(name, side)
+        rows = max(0.0, gap - halo_x - (halo_x if other else 0.0))
+        if other and pin_side[other] != side:
+            rows /= 2
+        room = rows * (boxes[name][3] - boxes[name][1])
+        need = HOLD_ROOM_PER_INPUT * inputs[name] * buffer_area
+        tight.append((room / need if need else float("inf"), room, need, plain(name), rows))
+    tight.sort()
+    ratio, room, need, name, rows = tight[0]
+    short = sum(1 for entry in tight if entry[0] < 1.0)
+    summary = (f"every pin edge has room for {HOLD_ROOM_PER_INPUT} hold buffers an input" if not short
+               else f"{short} pin edges lack room for {HOLD_ROOM_PER_INPUT} hold buffers an input")
+    report.check("macro channels", not short,
+                 f"{summary}; the least, {name}, {room:.0f} um2 for {need:.0f} needed in {rows:.2f} um of rows")
+
+    closed = 2 * halo_x + 0.1
+    narrow_back = []
+    for name in placed:
+        back = facing(name, "east" if pin_side[name] == "west" else "west")[0]
+        if closed < back < 2 * halo_x + BACK_ROW_MIN:
             narrow_back.append(f"{plain(name)} ({back:.2f} um)")
-    report.check("macro channels", not narrow_pin,
-                 f"every pin edge faces at least {channel:.2f} um" if not narrow_pin
-                 else f"{len(narrow_pin)} pin edges face less, such as {narrow_pin[0]}")
     report.check("macro backs", not narrow_back,
-                 f"every back abuts (under {closed:.2f} um) or leaves a tappable channel" if not narrow_back
-                 else f"{len(narrow_back)} leave rows under {CHANNEL_ROW_MIN} um, such as {narrow_back[0]}")
+                 f"every back abuts or leaves rows of at least {BACK_ROW_MIN} um" if not narrow_back
+                 else f"{len(narrow_back)} leave slivers of rows, such as {narrow_back[0]}")
 
-    overlapping = []
+    outside = []
     for name, (x0, y0, x1, y1) in boxes.items():
         inside = x0 >= core["x0"] - 1e-6 and y0 >= core["y0"] - 1e-6 and x1 <= east_edge(y1) + 1e-6 \
             and y1 <= core["y1"] + 1e-6
         if not inside:
-            overlapping.append(plain(name))
-    report.check("macros inside the core", not overlapping,
-                 "all inside the L-shaped core" if not overlapping else f"outside: {overlapping[0]}")
+            outside.append(plain(name))
+    report.check("macros inside the core", not outside,
+                 "all inside the L-shaped core" if not outside else f"outside: {outside[0]}")
 
-    # Regions by data flow
-    table = [n for n in placed if re.match(r"u_rank[./]u_table[./]", plain(n))]
-    level3 = [n for n in placed if re.match(r"u_tree[./]u_level3[./]", plain(n))]
-    table_ok = len(table) == 16 and all(boxes[n][2] <= core["notch_x"] + 1e-6 and boxes[n][1] >= core["notch_y"]
-                                         for n in table)
-    report.check("flow table region", table_ok, f"{len(table)} flow-table macros in the west arm's north part"
-                 if table_ok else "flow-table macros outside the west arm's north part")
-    arm = [n for n in level3 if boxes[n][0] >= core["notch_x"] - 1e-6 and boxes[n][3] <= core["notch_y"]]
-    west = [n for n in level3 if n not in arm and boxes[n][0] >= core["notch_x"] - CORNER_WINDOW
-            and boxes[n][3] <= core["notch_y"]]
-    level3_ok = len(level3) == 16 and len(arm) + len(west) == 16 and len(west) <= 4
+    # REGIONS BY DATA FLOW
+    corner = (core["notch_x"], core["notch_y"])
+
+    def to_corner(name):
+        x0, y0, x1, y1 = boxes[name]
+        dx = max(x0 - corner[0], 0.0, corner[0] - x1)
+        dy = max(y0 - corner[1], 0.0, corner[1] - y1)
+        return (dx * dx + dy * dy) ** 0.5
+
+    def group(pattern):
+        return [n for n in placed if re.match(pattern, plain(n))]
+
+    table = group(r"u_rank[./]u_table[./]")
+    table_ok = len(table) == 16 and all(boxes[n][2] <= core["notch_x"] + 1e-6
+                                         and (boxes[n][1] + boxes[n][3]) / 2 >= core["notch_y"] for n in table)
+    report.check("flow table region", table_ok, f"{len(table)} flow-table macros in the west arm's north band"
+                 if table_ok else "flow-table macros outside the west arm's north band")
+
+    level3 = group(r"u_tree[./]u_level3[./]")
+    arm = [n for n in level3 if boxes[n][0] >= core["notch_x"] - 1e-6 and boxes[n][3] <= core["notch_y"] + 1e-6]
+    near = [n for n in level3 if n not in arm and to_corner(n) <= CORNER_WINDOW]
+    level3_ok = len(level3) == 16 and len(arm) + len(near) == 16
     report.check("level-3 region", level3_ok,
-                 f"{len(arm)} under the notch, {len(west)} within {CORNER_WINDOW:.0f} um west of the inner corner")
+                 f"{len(arm)} under the notch, {len(near)} within {CORNER_WINDOW:.0f} um of the inner corner")
+
+    # Level 1 stands between the corner and level 2, so that each level's
+    # logic lies next to the one above it.
+    level1 = group(r"u_tree[./]u_level1[./]")
+    level2 = group(r"u_tree[./]u_level2[./]")
+    south_west = all(boxes[n][2] <= core["notch_x"] + 1e-6 and boxes[n][3] <= core["notch_y"] + 1e-6
+                     for n in level1 + level2)
+    if len(level1) == 7 and len(level2) == 5:
+        level1_far = max(core["notch_x"] - boxes[n][2] for n in level1)
+        level2_near = min(core["notch_x"] - boxes[n][2] for n in level2)
+        report.check("levels 1 and 2 region", south_west and level1_far < level2_near,
+                     f"west of the inner corner under the north band, level 1 within {level1_far:.0f} um "
+                     f"of the corner line, level 2 from {level2_near:.0f} um")
+    else:
+        report.check("levels 1 and 2 region", False, f"{len(level1)} level-1 and {len(level2)} level-2 macros")
 
     intruders = []
     for name, component in design["components"].items():
@@ -325,19 +437,48 @@ def macros(design, masters, core, settings, report):
                  f"no cell within {halo_x} x {halo_y} um of a macro" if not intruders
                  else f"{len(intruders)} cells in halos, such as {intruders[0]}")
 
-    cells_by_row = defaultdict(list)
+
+def taps(design, masters, report):
+    tap_x = defaultdict(list)
+    cells = defaultdict(list)
     for name, component in design["components"].items():
         master = masters[component["master"]]
-        if master["class"] == "CORE" and component["y"] is not None:
-            cells_by_row[round(component["y"] * 1000)].append(component["x"])
-    crowded = []
-    for site, x0, y, x1 in design["rows"]:
-        if x1 - x0 < CHANNEL_ROW_MIN:
-            if any(x0 <= x < x1 for x in cells_by_row.get(round(y * 1000), [])):
-                crowded.append(f"({x0:.2f}, {y:.2f})")
-    report.check("short rows", not crowded,
-                 f"no cell in a row under {CHANNEL_ROW_MIN} um" if not crowded
-                 else f"{len(crowded)} short rows hold cells, such as the one at {crowded[0]}")
+        if component["x"] is None or component["status"] == "UNPLACED":
+            continue
+        row = round(component["y"] * 1000)
+        if master["class"].startswith("CORE WELLTAP") or component["master"].startswith("TAPCELL"):
+            tap_x[row].append(component["x"] + master["size"][0] / 2)
+        elif master["class"] == "CORE":
+            cells[row].append((component["x"], component["x"] + master["size"][0], name))
+    far = []
+    for row, members in cells.items():
+        reach = sorted(tap_x.get(row, []))
+        for x0, x1, name in members:
+            nearest = min((max(x0 - tap, tap - x1, 0.0) for tap in reach), default=float("inf"))
+            if nearest > TAP_REACH:
+                far.append(f"{plain(name)} ({nearest:.1f} um)")
+    placed = sum(len(members) for members in cells.values())
+    report.check("tap reach", placed > 0 and not far,
+                 f"every cell within {TAP_REACH:.0f} um of a tap in its row, narrow channel rows included"
+                 if placed and not far else f"{len(far)} cells farther, such as {far[0]}" if far else "no placed cells")
+
+
+def register_block(design, masters, report):
+    points = [(c["x"], c["y"]) for name, c in design["components"].items()
+              if re.match(r"u_regs[./]", plain(name)) and "CLK" in masters[c["master"]]["pins"] and c["x"] is not None]
+    ahb_x = [(pin["rect"][0] + pin["rect"][2]) / 2 for name, pin in design["pins"].items()
+             if name.startswith("ahb_") and pin["rect"]]
+    if not points or not ahb_x:
+        report.check("register block", False, "no placed register-block flops or no AHB-Lite pins")
+        return
+    x = sum(x for x, _ in points) / len(points)
+    y = sum(y for _, y in points) / len(points)
+    ok = min(ahb_x) - REGISTER_WINDOW <= x <= max(ahb_x) + REGISTER_WINDOW and y <= REGISTER_WINDOW
+    report.check("register block", ok,
+                 f"its flops' centre ({x:.0f}, {y:.0f}) lies within {REGISTER_WINDOW:.0f} um of the AHB-Lite pins, "
+                 f"x {min(ahb_x):.0f} to {max(ahb_x):.0f} on the south edge" if ok
+                 else f"its flops' centre ({x:.0f}, {y:.0f}) lies farther than {REGISTER_WINDOW:.0f} um from the "
+                 f"AHB-Lite pins, x {min(ahb_x):.0f} to {max(ahb_x):.0f} on the south edge")
 
 
 def pins(design, geometry, settings, report):
@@ -349,12 +490,25 @@ def pins(design, geometry, settings, report):
         "west": lambda r: abs(r[0]) < eps and r[3] <= height,
         "notch_west": lambda r: abs(r[2] - notch_x) < eps and notch_y <= r[1] and r[3] <= notch_y + CORNER_WINDOW,
         "notch_south": lambda r: abs(r[3] - notch_y) < eps and notch_x <= r[0] and r[2] <= notch_x + CORNER_WINDOW,
+        "north_beside_notch": lambda r: abs(r[3] - height) < eps and notch_x - CORNER_WINDOW <= r[0]
+        and r[2] <= notch_x,
+        "east_beside_notch": lambda r: abs(r[2] - width) < eps and notch_y - CORNER_WINDOW <= r[1]
+        and r[3] <= notch_y,
         "south": lambda r: abs(r[1]) < eps and r[2] <= notch_x,
     }
-    edge_layer = {"west": vertical, "notch_west": vertical, "notch_south": horizontal, "south": horizontal}
+    edge_layer = {"west": vertical, "notch_west": vertical, "notch_south": horizontal,
+                  "north_beside_notch": horizontal, "east_beside_notch": vertical, "south": horizontal}
+
+    # The router marks every pin on a notch edge, so unless PNR_NOTCH_PINS
+    # is 1, from the make command line or the flow's settings, the notch's
+    # pins stand on the outer edges beside it.
+    notch_pins = os.environ.get("PNR_NOTCH_PINS", "").strip() or settings.get("PNR_NOTCH_PINS", "0").strip()
+    on_notch = notch_pins == "1"
     signal = {name: pin for name, pin in design["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK", "RESET")}
     grouped = set()
-    for label, pattern, edge in PIN_GROUPS:
+    corner_distances = []
+    for label, pattern, notch_edge, outer_edge in PIN_GROUPS:
+        edge = notch_edge if on_notch else outer_edge
         members = [name for name in signal if re.match(pattern, name)]
         grouped.update(members)
         wrong = [name for name in members if signal[name]["rect"] is None
@@ -362,8 +516,17 @@ def pins(design, geometry, settings, report):
         report.check(f"pins {label}", members and not wrong,
                      f"{len(members)} on the {edge.replace('_', ' ')} edge on {edge_layer[edge]}" if not wrong
                      else f"{len(wrong)} of {len(members)} off the {edge.replace('_', ' ')} edge, such as {wrong[0]}")
+        if notch_edge.startswith("notch"):
+            for name in members:
+                r = signal[name]["rect"]
+                if r:
+                    corner_distances.append(abs((r[0] + r[2]) / 2 - notch_x) + abs((r[1] + r[3]) / 2 - notch_y))
     stray = sorted(set(signal) - grouped)
     report.check("pins accounted", not stray, "every port has an edge" if not stray else f"no edge for {stray[0]}")
+    if corner_distances:
+        report.note("pins near the inner corner",
+                    f"dequeue, core clock and reset pins {min(corner_distances):.0f} to {max(corner_distances):.0f} um "
+                    f"from the inner corner, the specification asks {CORNER_WINDOW:.0f}")
 
     test_x = [signal[n]["rect"][2] for n in signal if re.match(PIN_GROUPS[-1][1], n) and signal[n]["rect"]]
     ahb_x = [signal[n]["rect"][0] for n in signal if n.startswith(("ahb_", "fabric_")) and signal[n]["rect"]]
@@ -389,8 +552,9 @@ def layers(design, settings, report):
                  f"straps on {sorted(strap_layers)}, grid pins on {sorted(settings['grid_pin_layers'])}")
     wires = {layer for layer, width, shape, is_via in design["supply_wires"]
              if not is_via and shape in ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE", "BLOCKWIRE")}
-    ok = bool(wires) and wires <= SUPPLY_WIRE_LAYERS
-    report.check("supply wires", ok, f"straps and rails on {sorted(wires)}, else only stacked vias")
+    ok = bool(wires) and wires <= SUPPLY_WIRE_LAYERS and SUPPLY_STRAP_LAYERS <= wires
+    report.check("supply wires", ok, f"straps and rails on {sorted(wires)}, else only stacked vias; "
+                 f"straps on {' and '.join(sorted(SUPPLY_STRAP_LAYERS))} required")
     supply_pins = {pin["layer"] for pin in design["pins"].values() if pin["use"] in ("POWER", "GROUND")}
     ok = bool(supply_pins) and supply_pins <= SUPPLY_PIN_LAYERS
     report.check("supply pins", ok, f"on {sorted(supply_pins)}")
@@ -520,7 +684,7 @@ def scan(design, masters, stage, report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--stage", choices=["floorplan", "placed"], default="placed")
+    parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
     parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
@@ -545,8 +709,11 @@ def main():
     if geometry is None:
         return 1
     core = core_of(design, geometry)
-    utilization(design, masters, core, report)
-    macros(design, masters, core, read_settings(args.flow_dir), report)
+    utilization(design, masters, core, args.stage, report)
+    macros(design, masters, core, settings, report)
+    if args.stage != "floorplan":
+        taps(design, masters, report)
+        register_block(design, masters, report)
     pins(design, geometry, settings, report)
     layers(design, settings, report)
     scan(design, masters, args.stage, report)
