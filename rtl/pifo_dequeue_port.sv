@@ -38,6 +38,12 @@ module pifo_dequeue_port (
   logic [1:0]                held_next;
   logic [OCCUPANCY_BITS-1:0] unclaimed;
   logic [OCCUPANCY_BITS-1:0] unclaimed_next;
+  logic [OCCUPANCY_BITS-1:0] unclaimed_kept;     // after this cycle, with no request taken
+  logic [OCCUPANCY_BITS-1:0] unclaimed_taken;    // after this cycle, with a request taken
+  logic [1:0]                held_kept;
+  logic [1:0]                held_taken;
+  logic                      ready_kept;
+  logic                      ready_taken;
   logic                      result_load;
   logic                      result_clk;
   logic [FLOW_BITS-1:0]      result_flow;
@@ -47,7 +53,9 @@ module pifo_dequeue_port (
   // drains. A second request waits behind the first for at most one lost
   // arbitration, which keeps the extract latency within 4 cycles.
   assign request_accept = deq_req_valid & ready_q;
-  assign held_next = held + {1'b0, request_accept} - {1'b0, extract_grant};
+  assign held_kept = held - {1'b0, extract_grant};
+  assign held_taken = held_kept + 2'd1;
+  assign held_next = request_accept ? held_taken : held_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -60,14 +68,13 @@ module pifo_dequeue_port (
   assign extract_valid = held != '0;
 
   // CLAIMS
-  always_comb begin
-    unclaimed_next = unclaimed;
-    if (insert_grant & ~request_accept) begin
-      unclaimed_next = unclaimed + 1'b1;
-    end else if (~insert_grant & request_accept) begin
-      unclaimed_next = unclaimed - 1'b1;
-    end
-  end
+  // Both outcomes of this cycle's handshake are worked out ahead, so the
+  // request pin, which arrives late from the notch, only drives the muxes.
+  assign unclaimed_kept = unclaimed + OCCUPANCY_BITS'(insert_grant);
+  assign unclaimed_taken = unclaimed_kept - 1'b1;
+  assign unclaimed_next = request_accept ? unclaimed_taken : unclaimed_kept;
+  assign ready_kept = (unclaimed_kept != '0) & (held_kept != 2'd2);
+  assign ready_taken = (unclaimed_taken != '0) & (held_taken != 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -75,7 +82,7 @@ module pifo_dequeue_port (
       ready_q <= 1'b0;
     end else begin
       unclaimed <= unclaimed_next;
-      ready_q <= (unclaimed_next != '0) & (held_next != 2'd2);
+      ready_q <= request_accept ? ready_taken : ready_kept;
     end
   end
 
