@@ -66,7 +66,7 @@ vt: $(VT_NETLIST) $(APPROVED_DIR)/approved.txt
 
 # VERIFICATION
 SIGNOFF_CONFIG = signoff/$(TOP).toml
-SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench
+SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: model-test bench early ci
 
