@@ -39,6 +39,17 @@ stands beside this table.
      - not routed
      - 15,110 um2, 41.9% of the core
      - `r02_first_placement.rst`_
+   * - r03
+     - e949951
+     - detailed placement
+     - -28.3
+     - -143
+     - not timed (ideal clocks)
+     - 194 tracks at a trial global route
+     - not routed
+     - 59.7% placed, 61.7% expected routed
+     - `r03_recalibrated_floorplan.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
+.. _r03_recalibrated_floorplan.rst: r03_recalibrated_floorplan.rst
