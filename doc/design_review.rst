@@ -5,11 +5,15 @@ Batik-PIFO design review
 The plan of the block was reviewed before any design work, by working
 concrete cases through it against the requirements alone. Rows R1 to R10 come
 from the first review and S1 to S4 from a second pass over the fixed plan.
-Every row is a fault shown with a failing case. The fixes are in *Batik-PIFO
-specification* and *Batik-PIFO interface*. High severity means a wrong order,
-a lost entry, a deadlock or a missed target, and medium a fault confined to
-resets, races or sizing. A later change of the architecture gets the same
-review and adds rows here.
+Rows F1 to F3 are faults found after the plan, while the RTL and the
+testbench were brought up. Every row is a fault shown with a failing case.
+The fixes are in *Batik-PIFO specification* and *Batik-PIFO interface*. High
+severity means a wrong order, a lost entry, a deadlock or a missed target,
+and medium a fault confined to resets, races or sizing. F3 was a fault of the
+testbench alone and has no severity. A later change of the architecture gets
+the same review and adds rows here.
+
+The runs named below are the testbench's ``+test=`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +32,8 @@ review and adds rows here.
      - high
      - Every rank-unit stage that holds a flow takes the Flast that the
        finish stage writes.
-     - ``+test=interleave``
+     - ``interleave`` (A, B, A and A, B, C, A exactly, and A, k others, A for
+       k = 0 to 7)
    * - R2
      - A flow idle while V moves more than 2^17 has a tag that looks ahead of
        V. Its request waits, the tree drains, V stops and the enqueue port
@@ -38,7 +43,7 @@ review and adds rows here.
      - Table sweep after core reset, scrub of stale tags in free table
        cycles, admission from V when the tree and path are empty, increment
        clamped at 65,535.
-     - ``+test=stale_tag``, ``+test=core_reset``, ``+test=rank_window``
+     - ``stale_tag``, ``core_reset``, ``rank_window``
    * - R3
      - V = 0, the tree holds 100,000 and an entry stamped 50 is on its way.
        The extract takes 100,000, V follows, and the next entry is stamped
@@ -46,7 +51,7 @@ review and adds rows here.
        compare inverts them.
      - high
      - Admit only while F - V < 2^16, so live ranks span less than 2^17.
-     - ``+test=rank_window``
+     - ``rank_window`` (OCCUPANCY must read 1 while two requests are held)
    * - R4
      - An extract that loses one alternation takes 5 cycles when the arbiter
        follows the request register. At light load a request on an empty
@@ -54,7 +59,9 @@ review and adds rows here.
      - high
      - Arbitrate in the request register's own cycle. ``deq_req_ready`` only
        while an unclaimed entry exists, and acceptance claims it.
-     - ``+test=workload`` (``extract_latency_cycles``), ``+test=fill_drain``
+     - the latency check (at most 4) and the claim check in every run,
+       ``fill_drain`` at light load, ``extract_latency_cycles`` of
+       ``workload``
    * - R5
      - Four extracts on one path with two compare-selects in a row reach 890
        ps before wires and OCV, and sorting the refill in at the root about
@@ -64,7 +71,8 @@ review and adds rows here.
        pairwise compare stage with a one-hot select, late refills to a side
        slot. Spacing extracts apart was rejected, since it breaks one
        operation a cycle.
-     - placed timing at SS on the refill chain, ``+test=backtoback``
+     - ``backtoback`` for the function, placed timing at SS on the refill
+       chain (run records)
    * - R6
      - Extract through root way 0, then through way 3. In one level-1 cycle
        node 3 is updated while node 0's refill must be sorted in before its
@@ -72,7 +80,8 @@ review and adds rows here.
      - medium
      - The refill lands in the pending node's side slot by a mux and is
        sorted later from registers.
-     - ``+test=backtoback``
+     - ``backtoback`` (65 back-to-back extracts under root way 0, ascending
+       and descending, then extracts and inserts interleaved)
    * - R7
      - ``core_rst_n`` falls 200 ps before an edge with valid and ready high.
        The sender counts the transfer and the entry is lost. A dequeue
@@ -82,21 +91,24 @@ review and adds rows here.
      - Ready outputs forced low by the raw reset. The core's reset state is
        synchronized into the fabric domain and core accesses answer ERROR
        meanwhile.
-     - ``+test=core_reset``, ``+test=fabric_reset``
+     - the check at every edge in core reset, ``core_reset`` (reset 200 ps
+       before an edge with both ports valid and ready, AHB during the reset
+       and right after it)
    * - R8
      - An enqueue reads Flast with winv = A, a weight write sets B, and the
        enqueue's write-back rewrites the half with A.
      - medium
      - Flast and winv are written through separate bit masks. A weight
        applies from the next table read.
-     - ``+test=weight_race``
+     - ``weight_race``
    * - R9
      - Sixteen level-3 macros in eight columns under the notch leave channels
        of 7.85 um, and rows under 14 um beside a macro get no taps.
      - medium
      - Channels of 14 um or more, twelve macros in the south arm and four as a
        facing pair west of the inner corner.
-     - floorplan check, tap check of the first placement
+     - the floorplan check (``make check-floorplan``), the placement runs
+       (run records)
    * - R10
      - Sizing the core from synthesized cells alone, (10,874 + 9,500) / 0.62,
        leaves out taps, scan, hold buffers and repair, and the routed
@@ -104,7 +116,8 @@ review and adds rows here.
      - medium
      - Core sized from the expected routed cell area, near 36,000 um2, and
        recalibrated at the first placement.
-     - utilization in the floorplan check on the routed design
+     - the floorplan check (``make check-floorplan``), the placement runs
+       (run records)
    * - S1
      - V fell back from 65,000 to 10 when an entry it had passed left. C was
        then admitted at 11 while B at 130,000 was live, and D at 195,000
@@ -112,7 +125,7 @@ review and adds rows here.
        D left first.
      - high
      - V takes a result's rank only when it is not behind V in serial order.
-     - ``+test=rank_window``
+     - ``rank_window`` (exact timing, VIRTUAL_TIME reads)
    * - S2
      - winv 14, SHIFT 10 and 72-byte frames give an increment of 0. Every
        packet of flow A is stamped V and flow B at V + 20 never leaves. A
@@ -120,7 +133,7 @@ review and adds rows here.
      - high
      - Increment clamped to 1 to 65,535. The sweep writes winv = 256 and
        SHIFT resets to 8.
-     - ``+test=rank_window``, ``+test=core_reset``
+     - ``rank_window``, ``core_reset`` (reset values)
    * - S3
      - An AHB write is issued while the synchronizer still holds the register
        block in reset. The block does not record it and answers OKAY, so the
@@ -129,7 +142,7 @@ review and adds rows here.
      - ``ahb_hreadyout`` high in reset while idle. An address phase in the
        hold is recorded in a flop that the synchronized reset does not
        clear, stalled until release and answered ERROR.
-     - ``+test=reset_release``
+     - ``reset_release``
    * - S4
      - A fabric reset during a weight write clears the payload registers, and
        the core then writes winv = 0 to flow 0. With a toggle request, a
@@ -138,4 +151,32 @@ review and adds rows here.
      - Four-phase request with payload registers that have no reset, copied
        once by the core when it sees the request. After a fabric reset no
        request starts until the acknowledge is low.
-     - ``+test=fabric_reset``
+     - ``fabric_reset`` (reset at 16 points of a WEIGHT write, flow 0 and the
+       word's other flow unchanged, FLOW_SELECT reads 0)
+   * - F1
+     - V takes the last extracted rank two edges after that extract's grant,
+       but the rank unit took the tree as empty as soon as the occupancy was
+       0. A head request in between was stamped from the old V and lost its
+       flow's Flast. The runs ``weight_race``, ``rank_window`` and
+       ``stale_tag`` failed on it.
+     - high
+     - The tree counts as empty only after the arbiter's empty flag has been
+       high for three cycles and no insert is waiting.
+     - ``weight_race``, ``rank_window``, ``stale_tag``
+   * - F2
+     - With one request register, ``deq_req_ready`` could not rise again
+       until the register was free, so the port took a request only every
+       other cycle while the tree drained. It was seen in the port's RTL, as
+       no run measured the drain rate then.
+     - high
+     - Two request registers, and ready while fewer than two requests would
+       wait.
+     - ``fill_drain``, drain rate 500 before and 1,000 after, per 1,000
+       cycles
+   * - F3
+     - In the two-state simulator the gated clock rises a step after the
+       clock, so clock-gated registers took the value of an AHB input that
+       the testbench drove at the same edge instead of the one before it.
+     - testbench
+     - The testbench drives the AHB inputs 0.1 ns after the edge.
+     - ``registers``

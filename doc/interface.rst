@@ -31,13 +31,13 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - in
      - 1
      - (909 ps)
-     - notch, horizontal
+     - north, west of the notch
      -
    * - ``core_rst_n``
      - in
      - 1
      - asynchronous
-     - notch, horizontal
+     - north, west of the notch
      - 0.9 ns maximum delay
    * - ``fabric_clk``
      - in
@@ -79,31 +79,31 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - in
      - 1
      - core
-     - notch, vertical
+     - north, west of the notch
      - 364 ps
    * - ``deq_req_ready``
      - out
      - 1
      - core
-     - notch, vertical
+     - north, west of the notch
      - 364 ps
    * - ``deq_rsp_valid``
      - out
      - 1
      - core
-     - notch, horizontal
+     - east, south of the notch
      - 364 ps
    * - ``deq_rsp_flow``
      - out
      - 12
      - core
-     - notch, horizontal
+     - east, south of the notch
      - 364 ps
    * - ``deq_rsp_rank``
      - out
      - 18
      - core
-     - notch, horizontal
+     - east, south of the notch
      - 364 ps
    * - ``ahb_hsel``
      - in
@@ -190,9 +190,10 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - south, west end
      - 3 ns in ``shift``
 
-The notch's vertical inner edge faces east into the notch, and its horizontal
-inner edge faces north. ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1
-in ``shift``, where both clocks run at 10 ns. ``scan_out`` is tied low until
+The dequeue pins and the core clock and reset stand on the outer edges beside
+the notch, not on its inner edges (*Batik-PIFO specification*, section
+Floorplan). ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in
+``shift``, where both clocks run at 10 ns. ``scan_out`` is tied low until
 the chains are stitched.
 
 
@@ -214,8 +215,8 @@ consecutive cycles and drops only after the rank unit has stalled. It is low:
   and 128 sweep cycles) and no later than the 134th when nothing else holds
   it low
 - when the skid buffer is full, because a request waits on the admission
-  window, the arbiter gave the extract its turn, or the tree holds 4,680
-  entries
+  window, the arbiter gave the extract its turn, the tree holds 4,680
+  entries, or a WEIGHT access holds the flow table
 
 Every accepted enqueue is inserted into the tree exactly once unless a core
 reset intervenes. An admitted enqueue that meets no stall reaches the root 6
@@ -229,9 +230,10 @@ A dequeue request is taken at every ``core_clk`` edge at which
 ``deq_req_valid`` and ``deq_req_ready`` are both high. Call that edge X.
 
 ``deq_req_ready`` comes from a register and is forced low while
-``core_rst_n`` is low. It is high only when the tree holds an entry that no
-accepted request has claimed and the request register will be free. Accepting
-a request claims one entry. Requests can be taken in consecutive cycles.
+``core_rst_n`` is low. It is high when the tree holds an entry that no
+accepted request has claimed and fewer than two accepted requests would be
+waiting for their grant after this edge. Accepting a request claims one
+entry. Requests can be taken in consecutive cycles.
 
 Each accepted request produces exactly one result, in request order, unless a
 core reset intervenes. The result has no ready, so the consumer takes every
@@ -246,8 +248,9 @@ Extract latency
 The extract latency of a request taken at edge X is the n for which
 ``deq_rsp_valid`` is first high after edge X+n. It is 2 when the extract is
 granted in the cycle after X and 3 when it loses one alternation to an
-insert. The specified bound is 4. The testbench reports the largest n of a
-run as ``FIGURE extract_latency_cycles``.
+insert. A request taken while an earlier one still waits for its grant can
+wait one more cycle, which gives 4. The specified bound is 4. The testbench
+reports the largest n of a run as ``FIGURE extract_latency_cycles``.
 
 Throughput
 ----------
@@ -255,7 +258,8 @@ Throughput
 The root takes one insert or one extract every cycle. With both streams
 always valid and entries in the tree, inserts and extracts alternate, so each
 stream moves one transfer every two cycles and the block does 1,000
-operations in 1,000 cycles.
+operations in 1,000 cycles. With requests always valid and no enqueues, a
+request is taken and an extract made every cycle until the tree is empty.
 
 
 Registers
@@ -284,8 +288,8 @@ words. Reserved bits read 0 and writes to them are ignored.
      - RO
      - the core's state
      - fabric
-     - [0] CORE_RESET, 1 while the core domain is in reset, as seen through
-       the synchronizer
+     - [0] CORE_RESET, 1 while the core domain is in reset and for a short
+       time after (section Resets), as seen through the synchronizer
    * - 0x008
      - SHIFT
      - RW
@@ -334,21 +338,15 @@ An address phase is taken at a ``fabric_clk`` edge with ``ahb_hsel`` high,
 OKAY with no wait state. There is no burst port, and a SEQ transfer is served
 like a NONSEQ one.
 
-- Only word accesses are served (``ahb_hsize`` = 2). Any other size gets
-  ERROR.
+- Only word accesses are served (``ahb_hsize`` = 2).
 - The seven offsets of the map are decoded from ``ahb_haddr[11:0]``. Every
-  other address, including one with ``ahb_haddr[1:0]`` not 0, gets ERROR.
-- ID, STATUS and FLOW_SELECT answer OKAY with no wait state.
-- A write to ID, STATUS, OCCUPANCY or VIRTUAL_TIME is ignored and answered
-  OKAY with no wait state. It makes no core access.
+  other address, including one with ``ahb_haddr[1:0]`` not 0, is unmapped.
 - SHIFT, WEIGHT and reads of OCCUPANCY and VIRTUAL_TIME are core accesses.
   ``ahb_hreadyout`` is low in the data phase until the core acknowledges,
-  at least two wait states, and then the access ends OKAY. The number of wait
-  states is not fixed, and the testbench must accept any number.
-- A WEIGHT access also waits for a free cycle of the flow table's port. Under
-  a continuous stream of enqueues with no extracts, the table is busy every
-  cycle until the tree fills, so such an access can wait about 4,700 core
-  cycles.
+  at least two wait states. The number of wait states is not fixed, and the
+  testbench must accept any number.
+- A WEIGHT access also waits for the flow table. Enqueue reads of the table
+  pause meanwhile, so it waits only for the table writes already under way.
 - ``ahb_hresp`` is 0 for OKAY and 1 for ERROR. An ERROR response is two
   cycles, ``ahb_hreadyout`` low with ``ahb_hresp`` high and then both high.
   Wait states with ``ahb_hresp`` low may come first.
@@ -357,19 +355,70 @@ like a NONSEQ one.
 - ``ahb_hrdata`` is valid in the last cycle of an OKAY read and has no meaning
   otherwise.
 
-Core accesses cross by a four-phase request and acknowledge. The request
-level is synchronized into the core and the acknowledge level back into the
-fabric domain. The payload (address, write, data and flow) is held in fabric
-registers with no reset, loaded only when a request starts. The core copies
-it once, when it first sees the request. Only one access is on the bus at a
-time, so core accesses never overlap.
+Every access ends in one of these ways:
 
-A core access answers ERROR in these cases:
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-- STATUS.CORE_RESET is 1 at its address phase
-- STATUS.CORE_RESET becomes 1 while it waits
-- its address phase arrived while the register block was held in reset by
-  its synchronizer (see Resets)
+   * - Case
+     - Response
+   * - core access while the core runs
+     - wait states until the acknowledge, then OKAY
+   * - ID, STATUS or FLOW_SELECT
+     - OKAY with no wait state. A FLOW_SELECT read right after its write
+       returns the new value.
+   * - write to ID, STATUS, OCCUPANCY or VIRTUAL_TIME
+     - OKAY with no wait state. The write is ignored and makes no core
+       access.
+   * - size other than a word, unaligned or unmapped address
+     - ERROR
+   * - core access while STATUS.CORE_RESET is 1
+     - ERROR, and no request is made. ID, STATUS and FLOW_SELECT still
+       answer normally.
+   * - ``core_rst_n`` falls while a core access waits
+     - ERROR, or OKAY when the acknowledge was seen first. ERROR wins a tie.
+       Any effect of the access is wiped by the reset (SHIFT = 8 and the
+       table sweep).
+   * - core access in the first cycle after the core reset ends
+     - ERROR, because STATUS.CORE_RESET still reads 1 (section Resets). Once
+       it reads 0, core accesses wait out the table sweep and end OKAY.
+   * - ``fabric_rst_n`` falls during an access
+     - no response. The core completes a core access in flight exactly once,
+       with its own copy of the payload, or not at all, and never
+       acknowledges it to a newer request. FLOW_SELECT returns to 0.
+   * - address phase while the synchronizer still holds the register block
+       in reset (``fabric_rst_n`` already high)
+     - ``ahb_hreadyout`` low until release, then ERROR. No register is
+       written and no request is made.
+   * - core access in the first cycle after the fabric reset ends
+     - waits until the synchronized acknowledge is low (at least two cycles),
+       then OKAY. ID, STATUS and FLOW_SELECT answer at once.
+   * - any cycle while ``fabric_rst_n`` is low
+     - ``ahb_hreadyout`` forced high and ``ahb_hresp`` forced low
+
+Core accesses cross by a four-phase request and acknowledge. Only one access
+is on the bus at a time, so core accesses never overlap.
+
+- The fabric side holds a request flop and payload flops (target, write,
+  data[13:0] and flow). The payload flops have no reset and load only at the
+  edge at which a request starts.
+- A request starts when the synchronized acknowledge and the synchronized
+  core reset state are both low. When the core reset state is high instead,
+  the access gets ERROR and no request is made.
+- The core copies the payload once, when it first sees the request, and
+  serves it once the table sweep is over. SHIFT, OCCUPANCY and VIRTUAL_TIME
+  are served at once and WEIGHT through the rank unit's weight port. The core
+  then raises the acknowledge until the request drops. Its read-data flops
+  have no reset and are stable while the acknowledge is high.
+- The three synchronizers (request into the core, acknowledge and core reset
+  state into the fabric) reset to 1. The request synchronizer's reset value
+  keeps a short core reset from serving a request raised before it.
+- The core's reset state is a flop held high for 16 core cycles after the
+  synchronized core reset releases, so the fabric sees even a short core
+  reset.
+- After a core reset the core must see the request low before it serves
+  again.
 
 
 Where requests meet
@@ -384,13 +433,20 @@ Packets of one flow
 
 Insert and extract in one cycle
   The root takes one of them a cycle. When both wait, the one that was not
-  granted last goes, so neither waits more than one cycle for the other. Let
-  I be the edge at which an entry's insert request loads (E+4 for an enqueue
-  taken at E and admitted at once) and the tree be below 4,680 entries. An
-  extract taken before I does not see the entry. An extract taken at I sees
-  it exactly when the grant before their common arbitration went to an
-  extract. An extract taken after I sees it. "Sees" means the entry is in
-  the tree when the extract reaches the root.
+  granted last goes, so neither waits more than one cycle for the other. An
+  extract sees an entry exactly when the entry's insert is granted before
+  the extract ("sees" means the entry is in the tree when the extract
+  reaches the root). Let I be the edge at which the entry's insert request
+  loads (E+4 for an enqueue taken at E and admitted at once) and the tree be
+  below 4,680 entries. Then:
+
+  - An extract taken at I-2 or earlier does not see the entry.
+  - An extract taken at I-1 or I while an earlier request still waits for
+    its grant sees it.
+  - An extract taken at I-1 with no other request waiting does not see it.
+  - An extract taken at I with no other request waiting sees it exactly when
+    the last grant before its arbitration went to an extract.
+  - An extract taken after I sees it.
 
 Two dequeue requests and one entry
   The first request taken claims the entry, and ``deq_req_ready`` stays low
@@ -399,12 +455,10 @@ Two dequeue requests and one entry
   insert.
 
 Weight write against an enqueue of that flow in flight
-  The new weight applies to every enqueue whose flow table read follows the
-  core's table write. An enqueue that has already read the table keeps the
-  old weight. Its Flast write-back touches only the Flast bits, so it never
-  undoes the new weight. At the ports, an enqueue taken after the write's
-  OKAY uses the new weight, one taken earlier may use either, and once one
-  enqueue of the flow has used the new weight every later one does.
+  An enqueue taken after the WEIGHT write's OKAY uses the new weight.
+  Enqueues of that flow taken earlier may use either weight, and once one of
+  them has used the new weight every later one does. The Flast write-back of
+  an enqueue never undoes a weight.
 
 SHIFT write against enqueues in flight
   The same rule holds. Enqueues taken after the OKAY use the new SHIFT,
@@ -456,10 +510,10 @@ Core reset alone
 - Entries in the tree and in the rank unit are discarded. Accepted requests
   that have no result get none.
 - STATUS.CORE_RESET reads 1 within five ``fabric_clk`` edges after
-  ``core_rst_n`` falls, and 0 within five after it rises. Core accesses
-  answer ERROR while it reads 1. A core access already waiting when the reset
-  falls answers ERROR, or OKAY if the acknowledge came first. Either way a
-  write it carried is undone by the reset.
+  ``core_rst_n`` falls. It reads 0 again once the core has been out of reset
+  for 16 core cycles and the synchronizer has passed that on, within 12
+  ``fabric_clk`` edges after ``core_rst_n`` rises. Core accesses meanwhile
+  answer as given in section AHB-Lite behaviour.
 - After release, SHIFT is 8, every flow's WEIGHT is 256, and OCCUPANCY and
   VIRTUAL_TIME are 0. ``enq_ready`` rises when the sweep ends (see Enqueue)
   and ``deq_req_ready`` after the first insert is granted. With the reset
@@ -473,31 +527,35 @@ Fabric reset alone
 
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``fabric_rst_n`` is
   low. A transfer in progress is dropped with no response.
-- FLOW_SELECT is 0 after the reset.
+- FLOW_SELECT is 0 after the reset, and STATUS.CORE_RESET reads 1 for the
+  first two ``fabric_clk`` cycles after it.
 - The core keeps scheduling with the SHIFT and weights it holds. The enqueue
   and dequeue ports see nothing of the reset.
-- A core access in flight is completed by the core exactly once or not at all,
-  and never against another flow or register. A weight write in flight either
-  sets the selected flow's weight or leaves it, and no other flow's weight
-  changes.
-- After release, no core access starts until the acknowledge of the last one
-  is low, which can add wait states to the first core access.
+- A core access in flight is completed by the core exactly once, with its
+  own copy of the payload, or not at all, and never against another flow or
+  register. A weight write in flight either sets the selected flow's weight
+  or leaves it, and no other flow's weight changes.
+- After release, no core access starts until the synchronized acknowledge is
+  low, which adds at least two wait states to the first core access.
 
 Reset release of the fabric domain
 ----------------------------------
 
 ``ahb_hreadyout`` is high in reset while idle, and the synchronizer holds the
 register block in reset for two ``fabric_clk`` edges after ``fabric_rst_n``
-rises. An address phase taken in that window is recorded in a flop that the
-synchronized reset does not clear. ``ahb_hreadyout`` goes low, the access is
-stalled until release and then answered ERROR, and a write is not performed.
+rises. An address phase taken in that window is recorded in a flop that only
+the raw ``fabric_rst_n`` clears, asynchronously. ``ahb_hreadyout`` goes low,
+the access is stalled until release and then answered ERROR. It writes no
+register and makes no request.
 
 First cycle after a reset
 -------------------------
 
 - After a core reset, ``enq_ready`` and ``deq_req_ready`` are low in the first
-  cycle, so no transfer is taken. An AHB core access in the first cycles
-  answers ERROR while STATUS.CORE_RESET still reads 1 and otherwise waits for
-  the sweep.
-- After a fabric reset, an access in the first cycle after release is served
-  normally. A core access may wait for the previous acknowledge to fall.
+  cycle, so no transfer is taken. An AHB core access in the first cycle
+  answers ERROR, since STATUS.CORE_RESET still reads 1. Once it reads 0, a
+  core access waits for the sweep and ends OKAY.
+- After a fabric reset, ID, STATUS and FLOW_SELECT are served at once in the
+  first cycle after release, though STATUS.CORE_RESET can still read 1 (see
+  Fabric reset alone). A core access then waits until the synchronized
+  acknowledge is low and ends OKAY.

@@ -6,9 +6,9 @@ Batik-PIFO (``batik_pifo``) is the egress scheduler of one 400GbE switch port.
 It stamps every enqueued packet with a weighted-fair finish time, keeps the
 packets sorted by that time in a four-level, 8-way sorting tree, and returns
 the packet with the smallest rank on each dequeue request. The core takes one
-insert or one extract every cycle at 1.1 GHz. The block holds about 78,000
-standard cells and 44 SRAM macros on ASAP7 and is hardened and timed as one
-flat level.
+insert or one extract every cycle at 1.1 GHz. The block is hardened and timed
+as one flat level on ASAP7. It holds 44 SRAM macros, and its size is derived
+in section Floorplan.
 
 At 72-byte frames a 400GbE port carries 543.5 million packets a second (92
 bytes a frame on the wire with preamble and gap). One insert and one extract
@@ -68,19 +68,23 @@ Setup is closed at SS, 0.63 V, 100 C and hold at every corner. Timing uses
 is typical.
 
 Three signals cross between the domains, each through a two-register
-synchronizer (``pifo_sync``):
+synchronizer (``pifo_sync``) that resets to 1:
 
 - the core's reset state, from core to fabric (read as ``STATUS.CORE_RESET``
   and used to refuse core accesses)
 - the access request level, from fabric to core
 - the access acknowledge level, from core to fabric
 
-The access payload (address, write, data, flow) sits in fabric registers that
-are loaded only when a request starts and are stable while the request is
-high. Read data sits in core registers that are stable while the acknowledge
-is high. Every crossing path, and every path from an asynchronous input, is
-bounded by a maximum delay of 0.9 ns with its hold check removed. The
-handshake is described in *Batik-PIFO interface*, section AHB-Lite behaviour.
+A synchronizer that resets to 1 reads as busy until it has sampled the other
+side, so neither side starts a transfer before it knows that the other one is
+idle. The access payload (target, write, data[13:0] and flow) sits in fabric
+registers with no reset. They are loaded only at the edge at which a request
+starts, and are stable while the request is high. Read data sits in core
+registers with no reset that are stable while the acknowledge is high. Every
+crossing path, and every path from an asynchronous input, is bounded by a
+maximum delay of 0.9 ns with its hold check removed. The handshake and the
+response in each case are given in *Batik-PIFO interface*, section AHB-Lite
+behaviour.
 
 
 Resets
@@ -91,7 +95,8 @@ asynchronously. Each passes through a reset synchronizer
 (``pifo_reset_sync``, two flops with asynchronous reset) that asserts at once
 and releases on the second edge of its clock. Its output is the synchronous,
 active-high reset of the domain. Every other flop has a synchronous reset or
-none, because the ASAP7 scan flops have no asynchronous reset. In
+none, because the ASAP7 scan flops have no asynchronous reset. The one
+exception is the register block's hold record (see Fabric reset alone). In
 ``test_mode`` the synchronized resets are held inactive. Each clock must run
 while its reset is released. A reset may be asserted at any time and for any
 width.
@@ -106,32 +111,42 @@ same way. ``ahb_hreadyout`` is the exception: it is forced high while
 Core reset alone
 ----------------
 
-- The tree is emptied (every count and pipeline valid bit is 0), V is 0, the
+- The tree is emptied (section Tree, Pipeline and forwarding), V is 0, the
   occupancy is 0 and SHIFT is 8.
 - The flow table is swept once after release. The sweep takes 128 cycles,
   with all 16 banks written in parallel, and writes Flast = 0 and winv = 256
   into both halves of every word. ``enq_ready`` stays low until it ends.
 - ``deq_req_ready`` is low because the tree is empty. Accepted requests that
   have no result yet are dropped.
-- The fabric domain keeps running. Core accesses answer ERROR while the
-  synchronized core reset is seen. An access that arrives during the sweep
-  waits until the sweep ends.
+- The core's reset state is a flop that stays high for 16 core cycles after
+  the synchronized reset releases, so the fabric sees even the shortest core
+  reset. Core accesses answer ERROR while the fabric sees it high. An access
+  that arrives during the sweep waits until the sweep ends.
+- After a core reset the core serves no request until it has seen the
+  request low. Together with the request synchronizer's reset value of 1,
+  this keeps a short core reset from serving a request raised before it.
+- The fabric domain keeps running.
 
 Fabric reset alone
 ------------------
 
 - The register block and the fabric half of the crossings are reset, and
-  FLOW_SELECT is 0.
+  FLOW_SELECT is 0. The acknowledge and core-state synchronizers read 1 for
+  the first two cycles, so ``STATUS.CORE_RESET`` reads 1 meanwhile.
 - The core keeps scheduling with the SHIFT and the weights it holds.
-- A core access in flight is completed by the core exactly once or not at
-  all, and never against another flow or register. The request is four-phase
-  and its payload registers have no reset. The core copies the payload once,
-  when it first sees the request. After the reset no new request starts until
-  the synchronized acknowledge is low.
+- A core access in flight is completed by the core exactly once, with its own
+  copy of the payload, or not at all. It is never acknowledged to a newer
+  request, and never applied to another flow or register. The request is
+  four-phase and its payload registers have no reset. The core copies the
+  payload once, when it first sees the request, and when the request drops
+  before the access is served the core finishes the access without an
+  acknowledge. After the reset no new request starts until the synchronized
+  acknowledge is low.
 - An address phase that arrives while the synchronizer still holds the
   register block in reset (``fabric_rst_n`` already high) is recorded in a
-  flop that the synchronized reset does not clear. It is stalled until release
-  and then answered ERROR.
+  flop that only the raw ``fabric_rst_n`` clears, asynchronously. It is
+  stalled until release and then answered ERROR, and it writes no register
+  and makes no request.
 
 The SRAMs have no reset. Their contents are never read as entries, since the
 counts say what is valid, and the flow table is rewritten by the sweep.
@@ -162,11 +177,21 @@ the chains are stitched by location after the first global placement,
 balanced within each clock. ``scan_in[15:0]`` and ``scan_out[15:0]`` carry
 the core chains and ``scan_in[16]`` and ``scan_out[16]`` the fabric chain.
 In the RTL the scan outputs are tied low. No chain ends on the first stage of
-a synchronizer. The four reset-synchronizer flops (asynchronous reset) and
-the SRAMs are outside the chains.
+a synchronizer. The four reset-synchronizer flops and the register block's
+hold record, which have an asynchronous reset, stay out of the chains, and so
+do the SRAMs.
 
-Clock gates sit behind ``pifo_clock_gate`` (ICGx1) with their test enable on
-``scan_en``, so every gated clock runs during shift.
+There are six clock gates, each a ``pifo_clock_gate`` (ICGx1) with its test
+enable on ``scan_en``, so every gated clock runs during shift:
+
+- the dequeue result register
+- the AHB read data
+- FLOW_SELECT
+- the request payload
+- the core's copy of the payload
+- the core's read data
+
+The tree has no clock gates.
 
 
 Units
@@ -187,8 +212,9 @@ Units
    * - rank unit
      - ``u_rank``
      - core
-     - flow table (``u_table``), two-stage 14 x 14 multiply, finish stage, V,
-       scrub, reset sweep, weight port
+     - flow table (``u_table``), two-entry table stage, two-stage 14 x 14
+       multiply, finish stage, write-back registers, V, scrub, reset sweep,
+       weight port
    * - operation arbiter
      - ``u_arbiter``
      - core
@@ -196,18 +222,19 @@ Units
    * - tree
      - ``u_tree``
      - core
-     - root stage ``u_root`` in flops, level stages ``u_level1``,
-       ``u_level2``, ``u_level3`` with their SRAMs
+     - root stage ``u_root`` in flops, level stages ``u_level1`` and
+       ``u_level2``, leaf stage ``u_level3`` with their SRAMs, refill select
+       ``u_select``
    * - dequeue port
      - ``u_dequeue``
      - core
-     - request register, unclaimed counter, ``deq_req_ready`` register,
-       result register
+     - request register for two waiting requests, unclaimed counter,
+       ``deq_req_ready`` register, result register
    * - core access
      - ``u_core_access``
      - core
-     - core side of the crossings, SHIFT, access to OCCUPANCY, VIRTUAL_TIME
-       and WEIGHT
+     - core side of the crossings, payload copy, reset state, SHIFT, access
+       to OCCUPANCY, VIRTUAL_TIME and WEIGHT
    * - register block
      - ``u_regs``
      - fabric
@@ -239,7 +266,8 @@ Enqueue to root
    * - E
      - ``enq_valid`` and ``enq_ready`` high, the input register loads
    * - E+1
-     - the flow table samples the read address (bank and word from the flow)
+     - the flow table samples the read address (bank and word from the flow),
+       and the table stage takes the entry
    * - cycle E+1
      - table stage: read data out of the macro (218 ps typical), forwarding
        from the finish stage
@@ -250,34 +278,42 @@ Enqueue to root
    * - cycle E+3
      - finish stage: F and the admission test
    * - E+4
-     - insert request register loads, Flast written back through its mask
+     - insert request register and the table's write registers load
    * - cycle E+4
      - arbiter
    * - E+5
-     - grant register loads
+     - grant register loads, Flast lands in the table
    * - cycle E+5
      - root works on the insert
    * - E+6
      - root node registers hold the entry
 
 An admitted enqueue that meets no stall reaches the root 6 edges after its
-handshake, or 7 when it loses one alternation. When the arbiter does not take
-the insert request, the rank unit stalls and the skid buffer fills, and then
-``enq_ready`` drops.
+handshake, or 7 when it loses one alternation. The table stage holds up to
+two enqueues, so the read address follows the enqueue port whenever the stage
+has room. When the arbiter does not take the insert request, the rank unit
+stalls, the table stage and the skid buffer fill, and then ``enq_ready``
+drops.
 
 Dequeue
 -------
 
 A request accepted at edge X (``deq_req_valid`` and ``deq_req_ready`` high)
-loads the request register at X. The arbiter works in cycle X, the grant
+enters the request register at X. The register holds up to two accepted
+requests that have no grant yet. The arbiter works in cycle X, the grant
 register loads at X+1, the root works in cycle X+1 and the result register
 (``deq_rsp_*``) loads at X+2. ``deq_rsp_valid`` is high in cycle X+2.
 
 The extract latency is the n for which ``deq_rsp_valid`` is first high after
 edge X+n. It is 2 when the extract wins arbitration at once and 3 when it
-loses one alternation. It cannot lose twice, so the bound of 4 holds with one
-cycle to spare. The testbench figure ``extract_latency_cycles`` is the
-largest n of a run.
+loses one alternation. A second request waits behind the first for at most
+one lost arbitration, which gives 4. So the latency is 2, 3 or 4, within the
+bound of 4, and the workload run reaches 4. The testbench figure
+``extract_latency_cycles`` is the largest n of a run.
+
+A draining tree (requests always valid, no inserts) gives one extract a
+cycle, because the second request register lets the port take a request
+every cycle while the first waits for its grant.
 
 Arbiter
 -------
@@ -289,12 +325,17 @@ Arbiter
 - The occupancy is inserts granted minus extracts granted (13 bits). An
   insert is granted only while the occupancy is below 4,680.
 - The unclaimed count is inserts granted minus dequeue requests accepted.
-  ``deq_req_ready`` is high only when an unclaimed entry exists and the
-  request register will be free, and accepting a request claims one entry.
-  An extract is therefore never granted on an empty tree, and an accepted
-  request never waits for an insert still in the rank unit.
-- "Tree and path to the root empty", which the rank unit uses, means
-  occupancy 0, no insert request waiting and no grant in flight.
+  ``deq_req_ready`` (registered) is high when an unclaimed entry exists and
+  fewer than two requests would be waiting after this edge, and accepting a
+  request claims one entry. An extract is therefore never granted on an
+  empty tree, and an accepted request never waits for an insert still in the
+  rank unit.
+- The arbiter's empty flag is registered and is high when the occupancy is 0,
+  which covers every grant already made. The rank unit counts the tree and
+  the path to the root as empty only after that flag has been high for three
+  cycles and no insert request is waiting. V takes the last extracted rank
+  two edges after that extract's grant, and a head request stamped from V in
+  between would lose its flow's Flast.
 
 With both request streams always valid, inserts and extracts alternate and
 the root works every cycle, which gives the bench goal of 1,000 operations
@@ -316,20 +357,26 @@ last finish time ``Flast``::
     F   = V + inc       otherwise     (the tag is stale)
 
 All sums are modulo 2^18. A stale tag is behind V, or impossibly far ahead of
-it. The product is 28 bits and SHIFT is 0 to 15. The clamp keeps one
-increment inside the admission window, and its floor of 1 keeps a flow from
-starving the others. Without it, winv 14, SHIFT 10 and 72-byte frames give
-1,008 >> 10 = 0, so every packet of that flow is stamped F = V and a flow
-waiting at V + 20 never leaves. At the reset values (winv 256, SHIFT 8) the
-increment is the length in bytes.
+it. Both sums are formed in parallel with ``Flast - V`` and the live test
+picks one. The product is 28 bits and SHIFT is 0 to 15. The rank unit keeps
+its own register of SHIFT, so a new SHIFT reaches the multiply stage one
+cycle after it is written.
+
+The clamp keeps one increment inside the admission window, and its floor of
+1 keeps a flow from starving the others. Without it, winv 14, SHIFT 10 and
+72-byte frames give 1,008 >> 10 = 0, so every packet of that flow is stamped
+F = V and a flow waiting at V + 20 never leaves. At the reset values
+(winv 256, SHIFT 8) the increment is the length in bytes.
 
 Admission window
 ----------------
 
-A request is admitted only when ``(F - V) mod 2^18 < 2^16``. A request that
-fails waits in the finish stage, recomputing F against the current V every
-cycle, and everything behind it waits, so a flow's packets never reorder.
-When the tree and the path to the root are empty, the head request is
+A request is admitted only when ``(F - V) mod 2^18 < 2^16``. For a live tag
+the test is formed as ``Flast + inc - V`` beside the add, and a stale tag
+always passes, since F - V is then inc. A request that fails waits in the
+finish stage, recomputing F against the current V every cycle, and
+everything behind it waits, so a flow's packets never reorder. When the tree
+and the path to the root are empty (section Arbiter), the head request is
 admitted with F = V + inc.
 
 The window is the block's limit on how far a flow can run ahead. At the reset
@@ -369,10 +416,11 @@ bits, and D left first.
 Virtual time
 ------------
 
-V is 18 bits, reset to 0, and sits in the rank unit. It is updated at X+3,
-one edge after the result register loads, from that register's outputs, so no
-compare sits behind the refill chain. V takes the result's rank only when
-``(rank - V)``, as an 18-bit signed number, is 0 or more.
+V is 18 bits, reset to 0, and sits in the rank unit. It is updated one edge
+after the result register loads (X+3 for a request served at once), from
+that register's outputs, so no compare sits behind the refill chain. V takes
+the result's rank only when ``(rank - V)``, as an 18-bit signed number, is 0
+or more.
 
 Waiting requests
 ----------------
@@ -386,39 +434,48 @@ never deadlocks, and the enqueue port only ever waits on the consumer.
 Forwarding and table hazards
 ----------------------------
 
-Every stage that holds a flow (table, multiply 1, multiply 2, finish) compares
-its flow with the flow whose Flast the finish stage writes and takes the new
-Flast. Any mix of flows in flight therefore reads the latest tag, including
-A, B, A and A, B, C, A. Back-to-back enqueues of one flow close a one-cycle
-loop through the finish stage.
+Every stage that holds a flow takes the new Flast when the finish stage
+writes that flow. These are both entries of the table stage, an entry being
+read in that cycle, and the multiply stages. Any mix of flows in flight
+therefore reads the latest tag, including A, B, A and A, B, C, A.
+Back-to-back enqueues of one flow close a one-cycle loop through the finish
+stage.
+
+The finish stage does not drive the table. Every macro write input comes
+from flops (the enables, the per-bank half enables that form the masks, the
+word and the data), which load at E+4, so Flast lands in the table at E+5.
 
 The macro returns unknown data for a read of the word being written at the
-same edge, and a word holds two flows (f and f ^ 16). A table read that would
-meet a write of the same word at the same edge is held for one cycle. The
-same rule holds for scrub and weight reads.
+same edge, and a word holds two flows (f and f ^ 16). An enqueue or weight
+read is held for a cycle when the write registers hold its bank and word. A
+scrub read covers a whole row, so it is held when they hold any bank of that
+row.
 
 Weights
 -------
 
-A weight write from the register block writes the winv bits of one flow
-through the write mask, in a cycle in which the write port is free. It applies
-to every enqueue whose table read follows that write. An enqueue already past
-its table read keeps the old weight, since winv is not forwarded, and its
-Flast write-back leaves winv alone, so it never undoes the new weight. A
-weight read is a table read in a free read cycle.
+Enqueue reads pause while a weight access waits. A weight write takes the
+first cycle with no Flast write-back and no scrub write, and writes only the
+winv bits of one flow through the mask. ``weight_done`` rises one edge before
+the table write lands, and an enqueue read of that word in that cycle is held
+by the rule above. The write therefore applies to every enqueue whose table
+read follows it. An enqueue already past its table read keeps the old weight,
+since winv is not forwarded, and its Flast write-back leaves winv alone, so
+it never undoes the new weight. A weight read takes the first cycle in which
+its word is not being written.
 
 Scrub
 -----
 
 A free read cycle is one in which the table's read port carries no enqueue
-read and no weight read. In each, the scrub reads one word row (the same word
-in all 16 banks, 32 flows). In the next cycle it writes V into the Flast of
-every half whose tag was not live at the read (d of 2^16 or more). It skips
-that write when the row was written at the edge of its read or when another
-write takes the port, and reads the row again at the next free read cycle, so
-it never writes over a newer tag. It walks words 0 to 127 and wraps, so a
-sweep visits every flow once in 128 free read cycles when no write gets in
-the way. That is the sweep time.
+read and no weight access waits. In each, the scrub reads one word row (the
+same word in all 16 banks, 32 flows). In the next cycle it compares every
+half with V, and in the cycle after it writes V from registers into the
+Flast of every half whose tag was not live (d of 2^16 or more). The write is
+dropped when that row is written at the edge after the read or when a
+write-back takes the port, and the row is read again at the next free read
+cycle, so the scrub never writes over a newer tag. It walks words 0 to 127
+and wraps, so a pass visits every flow once in 128 free read cycles at best.
 
 Scrub writes need no forwarding. An enqueue in flight that read a tag that was
 not live computes F = V + inc, which is what it would compute from the
@@ -427,14 +484,15 @@ scrubbed tag.
 After a visit, every tag of the row is live or equal to V. If V then moves on
 by A before the next visit, an unwritten tag lies at most A behind V and reads
 as ``d = 2^18 - A``. That is stale, as it should be, for every A up to
-2^18 - 2^16 = 3 x 2^16 = 196,608. A tag is misread only when V moves more
-than 196,608 past it before the scrub comes round.
+2^18 - 2^16 = 3 x 2^16 = 196,608. A tag is read correctly as long as V
+advances less than 196,608 between two visits of its row.
 
-At the reset weight V advances about as fast as the bytes served, about 46 a
-core cycle at 400 Gb/s. A sweep takes about 256 cycles at the full operation
-rate, since at most every other cycle carries an enqueue read then, so V moves
-about 12,000 in a sweep. This estimate leaves a factor of about 16. Weights
-with winv / 2^SHIFT above about 16 use up that margin.
+At the default weights (winv / 2^SHIFT = 1) V advances about as fast as the
+bytes served, about 45 a core cycle at the 400GbE line rate. A pass takes
+about 256 cycles at the full operation rate, since about every other cycle
+carries an enqueue read then, so V moves about 11,600 in a pass, far inside
+the bound. A weight scale winv / 2^SHIFT above about 16 on a single
+backlogged flow can exceed it, with the bounded harm below.
 
 When a tag is misread it appears ``d = 2^18 - A`` ahead of V, with
 ``0 < d < 2^16``, and F = V + d + inc. The harm is bounded:
@@ -526,9 +584,22 @@ plus the way.
      - 244
      - 16 x ``pifo_sram #(128, 64)`` in 4 banks of 4 (256 bits)
 
-Slots are kept sorted by rank with empty ways last, so a node's minimum and
-next minimum sit at fixed places. The way field gives the child that a slot
-heads. The tree's write masks are tied high.
+In registers a node of the root, level 1 or level 2 is held as:
+
+- its entries in rank order, each with its way, and a used mask
+- its subtree counts in way order
+- at most one side entry
+- at most one pending hole
+
+The used mask leaves empty slots last, so a node's minimum sits in slot 0.
+The way field gives the child that a slot heads. The macro word has the
+fields and bit totals of the table above (320 of 322 bits at level 1, 296 of
+320 at level 2), with the entries in rank order and the counts in way order.
+The used mask is not stored, since it follows from the number of non-zero
+counts. With the counts in way order the least-occupied search starts
+straight from the macro outputs, which saved 60 to 80 ps on the
+macro-sourced paths in synthesis. A leaf word holds the entries in rank order
+and the fill count (244 of 256 bits). The tree's write masks are tied high.
 
 Insert
 ------
@@ -551,33 +622,69 @@ Extract
 Pipeline and forwarding
 -----------------------
 
-**This subsection holds the planned scheme. It is replaced by the implemented
-stage registers, forwarding depth and side-slot handling once the tree RTL is
-in.**
+Level L works on operation k in cycle k + L and reads its node in the cycle
+before, so the root works in the cycle after the grant. The read address goes
+to the level below before the end of the parent's work cycle. It is computed
+from early data only: the way of slot 0 for an extract, or the
+least-occupied way for an insert. When the parent takes the refill from below
+instead of its own slot 0, it registers a take-pending flag, and the child
+then works on its own result register in place of the macro data.
 
-- Level L works on operation k in cycle k + L. It reads its node in the cycle
-  before. The read address is computed early, from counts and slot order,
-  never from the refill chain.
-- The write happens from a register after the refill is in. Sorting a refill
-  in takes the write path one more cycle, so forwarding on each level covers
-  the last four operations.
-- Back-to-back extracts on one path leave a pending hole on every level. The
-  value a level hands up is then the smallest candidate of the run of levels
-  below it. Each level sends its candidate to every level above, and the
-  candidates are compared pairwise in one stage and picked by a one-hot
-  select, never by a chain of compares. The root's result is the smallest of
-  its own candidates and those from below.
-- Nodes in the SRAMs are always fully sorted, so a node read from an SRAM
-  offers slot 0 with no compare. A forwarded node carries its minimum,
-  computed in the cycle before.
-- A refill arrives late and is never sorted in the cycle it arrives. It is
-  written into a side slot of the pending node register, by a mux alone. The
-  next operation on that node, or the write path, sorts it in from registered
-  data.
-- An insert into a node with a pending hole compares the new entry with the
-  refill when that way is the least occupied. The loser goes down or to the
-  side slot. A node update from registered data can insert two entries (the
-  side entry and the new one) and remove one.
+A refill is never sorted in the cycle it arrives. It lands by a mux alone in
+a side slot: of the result register when the node came in with its hole
+still pending, or of the refilled register one cycle after the update that
+made the hole. Every source that can carry a side entry (the root
+registers, the result and refilled registers) passes a one-entry sort, one
+compare from registers, before the node logic. The node logic therefore
+always sees a sorted node with at most one hole. An update makes at most one
+removal and one sorted insert, or a shift by one slot for an extract.
+
+Each level offers slot 0 of its input node as its candidate, with no compare.
+``pifo_refill_select`` compares the four candidates pairwise in one stage (6
+comparators). For every level it forms a one-hot select over the run of
+levels with pending holes below it, and ties go to the shallower level. The
+select gives the root's result, the refill that each level receives, and each
+level's choice between its own slot 0 and the refill.
+
+When an insert picks the way whose refill is in flight, the new entry is
+compared with each deeper candidate of the run (6 more comparators, ANDed,
+with no select). The smaller of the new entry and the refill goes to the side
+slot and the larger goes down.
+
+On levels 1 and 2 a node moves through three registers after its work cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Loads
+     - Holds
+   * - result
+     - at the end of the work cycle
+     - the updated node, with a side entry when it came in with a pending hole
+   * - refilled
+     - one edge later
+     - the same node with the refill for its new hole in the side slot
+   * - written
+     - one edge later again, as the macros write
+     - the sorted node that was written
+
+The macros are written from the one-entry sort of the refilled register, not
+from a register. The written register keeps that copy for one more cycle,
+because a read that samples its address at the write edge gets unknown data
+from the macro. Levels 1 and 2 therefore forward from the result, refilled
+and written registers ahead of the macro. The leaf writes from its result
+register and forwards from its result and held registers. Each stage computes
+its node-source select from the parent's early read address, newest copy
+first, and registers it.
+
+When an insert goes down a way that held one entry, the child is empty,
+whatever an old node in the macro holds. The child then clears its used mask
+and counts (at the leaf, its fill) in place of the data it read.
+
+The synchronous reset clears the root's used mask, counts, side-valid and
+hole-valid bits, every level's operation-valid and result-valid bits, and the
+refilled-valid bits of levels 1 and 2. Nothing else in the tree is reset.
 
 
 Floorplan
@@ -591,19 +698,61 @@ which holds the port's dequeue controller and descriptor memory. The core is
 therefore (1 - 0.4 x 0.45) W H = 0.82 W H = 1.23 H^2.
 
 Utilization counts the routed design's standard cells, taps and macros over
-the L-shaped core, and the target is 62%.
+the L-shaped core, and the target is 62%. The macros take 7 x 102.1 +
+5 x 234.1 + 32 x 280.9 = 10,874 um2.
 
-- Macros: 7 x 102.1 + 5 x 234.1 + 32 x 280.9 = 10,874 um2.
-- Standard cells: synthesis gives about 9,500 um2. Taps, scan flops, about
-  3,000 hold buffers on SRAM inputs, the clock tree and repair bring the
-  routed cells to about 11,500 um2.
-- Core: (10,874 + 11,500) / 0.62 = 36,087, so near 36,000 um2.
-- H = sqrt(36,000 / 1.23), about 171 um, and W = 1.5 H, about 257 um.
-- Notch about 103 x 77 um. The south arm under it is about 103 x 94 um, and
-  the west part is about 154 um wide at full height.
+Synthesis of the whole block gives far fewer cells than the plan's 78,000
+(9,500 um2 of standard cells):
 
-Sizing from synthesized cells alone would give 32,900 um2 and a routed
-utilization near 68%. The first placement recalibrates these figures.
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAYS``
+     - Cells
+   * - 4
+     - 15,362
+   * - 5
+     - 17,484
+   * - 6
+     - 19,737
+   * - 7
+     - 22,299
+   * - 8
+     - 24,506
+
+``WAYS`` stays 8, the value nearest the target, and no logic is added to
+reach a size. At 8 the standard cells take about 3,070 um2.
+
+The first outline was sized for the plan's cells, 260.0 x 173.3 um with a
+104.0 x 78.0 um notch (36,023 um2 of core). The first placement on it gave
+41.9% utilization (run r02). The outline is therefore recalibrated from that
+placement for 62% on the routed design, and the new outline's figures come
+from the floorplan run that follows.
+
+The recalibrated outline (run r03) is 218.7 x 145.8 um, 540 rows, with an
+87.48 x 65.61 um notch, and the core is 25,364 um2. The expected routed area
+is taken from the placed design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - um2
+   * - Placed cells (taps, scan flops, logic)
+     - 4,280
+   * - Hold buffers, 1,378 SRAM input nets x 2.5 x BUFx2
+     - 251
+   * - Clock tree, 4,108 sinks / 20 x BUFx8
+     - 36
+   * - Repair after the tree and routing, 5% of the logic
+     - 205
+   * - Macros
+     - 10,874
+   * - Total
+     - 15,646, 61.7% of the core
+
+We chose 540 rows over 536 (62.6%) so that more hold buffers than planned
+still keep the routed figure under 63%.
 
 Macro placement
 ---------------
@@ -652,12 +801,12 @@ Pins
    * - west
      - enqueue
      - 28
-   * - notch, vertical inner edge
-     - dequeue request
-     - 2
-   * - notch, horizontal inner edge
-     - dequeue result, ``core_clk``, ``core_rst_n``
-     - 33
+   * - north, just west of the notch
+     - dequeue request, ``core_clk``, ``core_rst_n``
+     - 4
+   * - east, just south of the notch
+     - dequeue result
+     - 31
    * - south
      - AHB-Lite, ``fabric_clk``, ``fabric_rst_n``
      - 88
@@ -665,10 +814,12 @@ Pins
      - scan and test
      - 36
 
-The dequeue pins and the core clock and reset sit within 40 um of the inner
-corner. Signals use M1 to M7. If the tools cannot make an L-shaped die with
-pins on the notch edges, the case and the tool's message are recorded before
-any fallback.
+The plan put the dequeue pins and the core clock and reset on the notch's
+inner edges, within 40 um of the inner corner. A trial detailed route with
+these 35 pins there gave 70 router markers, because the router treats the
+notch as an obstruction. These pins therefore stand on the outer edges
+beside the notch, 68 to 95 um from the inner corner on the recalibrated
+outline, and miss the 40 um target (see Open items). Signals use M1 to M7.
 
 
 Power grid and IR drop
@@ -677,6 +828,9 @@ Power grid and IR drop
 - M1 and M2 rails along the rows, M8 straps along the rows and M9 straps
   across them, with stacked vias down to the rails and to the macros' M4
   power pins. Nothing else uses M8 or M9.
+- In the first floorplan the M8 straps cut the stacked vias from M9 to the
+  rails beside them, so the first grid had M9 straps only. A second attempt
+  at the M8 and M9 grid is under way (see Open items).
 - The static drop budget is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
 - Each SRAM macro is taken at 2.0 mW, 88 mW for the 44.
@@ -711,8 +865,8 @@ replaces them.
      - 800 ps with OCV and uncertainty
      - 109 ps
    * - insert meeting a refill
-     - refill from below, compare with the new entry, select into the push
-       register and side slot
+     - candidates from below, compare with the new entry beside the pairwise
+       stage, AND, select into the child register and the side slot
      - 850 ps
      - 32 ps
    * - finish time
@@ -722,10 +876,9 @@ replaces them.
 
 An 18-bit compare at SS takes about 166 ps without full-adder and majority
 cells, so no late path may hold two compares in a row. In the finish stage the
-stale test, the add and the admission test must not sit in a row. The
-admission test can be formed from Flast, V and inc together (Flast + inc - V),
-beside the add. The V update sits one register
-after the result, off the refill chain. These paths get SLVT cells first.
+stale test, the add and the admission test sit side by side, each one adder
+deep (section Rank unit). The V update sits one register after the result,
+off the refill chain. These paths get SLVT cells first.
 
 Port budgets are given in *Batik-PIFO interface*, section Ports.
 
@@ -745,8 +898,8 @@ Clock tree and hold
   a net feeds several banks the hold delay sits on its trunk. Levels 1 and 2
   have one macro a bit, so we budget two to three buffers for each of about
   1,100 SRAM input nets.
-- The kit's hold buffers are all of fractional drive and off the approved
-  list, so hold is repaired with full-drive buffers.
+- The kit's hold buffers (HB*xp67) are of fractional drive and barred, so
+  hold is repaired with BUF cells.
 - ``scan_en`` gets a buffer tree.
 
 
@@ -756,12 +909,33 @@ Approved cells
 The approved list is derived by script at build time from the installed
 library, as a don't-use list for synthesis and every repair step:
 
-- No logic cell of fractional drive (drive written xpNN). The rule names
-  xp33, xp5 and xp67, and we also exclude the kit's xp2, xp25 and xp75
-  cells, which are fractional as well. The one-site filler stays.
-- No AND-OR or OR-AND gate with more than six inputs (the 322, 331, 332 and
-  333 forms, inverting or not).
-- No full-adder or majority cell.
+- No cell of fractional drive, which is every xp suffix (xp2, xp25, xp33,
+  xp5, xp67 and xp75), except the one-site filler FILLERxp5. The rule names
+  xp33, xp5 and xp67, and the other three are fractional as well.
+- No AND-OR or OR-AND gate with more than six inputs, counted from the
+  Liberty pins.
+- No full-adder or majority cell, found by truth table.
+
+Of the 636 cells in the kit's three threshold libraries, 231 are barred:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Cells barred
+     - Also fractional
+   * - fractional drive
+     - 183
+     -
+   * - AND-OR or OR-AND over six inputs
+     - 63
+     - 24
+   * - majority
+     - 9
+     - 3
+   * - full adder
+     - 3
+     - 0
 
 Every instance comes from the list, clock tree, hold, tie, tap and filler
 cells included. LVT is free and SLVT is limited to 35% of the standard-cell
@@ -778,9 +952,12 @@ before the RTL. The testbench is written from the specification and
 every result against a behavioural PIFO (equal ranks may leave in any order),
 checks that every packet leaves exactly once and that each flow's packets
 leave in order, and checks ranks against the model's finish-time formula in
-directed runs where the state is known. The bench's last line is
-``BENCH PASS`` only when every check of every run held. There are at most 12
-runs, together under 40 s.
+directed runs where the state is known. Each run's last line is
+``BENCH PASS`` only when every check of that run held. There are eleven runs,
+together under 40 s. Every run checks each extract latency against the bound
+of 4, checks that ``deq_req_ready`` never rises without an unclaimed entry,
+and checks at every edge in core reset that the ready outputs and
+``deq_rsp_valid`` are low.
 
 .. list-table::
    :header-rows: 1
@@ -792,40 +969,50 @@ runs, together under 40 s.
        over the saturated window) and ``FIGURE extract_latency_cycles`` (4 or
        less), activity for power
    * - ``+test=backtoback``
-     - back-to-back extracts on one path and on different ways, insert after
-       extract on one node, extract then insert on different ways
+     - 65 back-to-back extracts under root way 0, with ranks ascending and
+       then descending, then extracts and inserts interleaved on one node and
+       across ways
    * - ``+test=fill_drain``
-     - fill to 4,680, full, drain to empty, extract latency at light load
+     - fill to 4,680, full, drain to empty at one request a cycle, extract
+       latency at light load
    * - ``+test=rank_window``
-     - the window, the S1 sequence, largest length and weight, the smallest
-       increment (winv 14, SHIFT 10, 72 bytes)
+     - the window with OCCUPANCY read while two requests are held, the S1
+       sequence with exact timing and VIRTUAL_TIME reads, largest length and
+       weight, the smallest increment (winv 14, SHIFT 10, 72 bytes)
    * - ``+test=stale_tag``
      - a flow idle while V passes the window, scrub, a tag left for more than
        3 x 2^16 with the bounded outcome
    * - ``+test=interleave``
-     - flows A, B, A and A, B, C, A with unequal lengths, flows f and f ^ 16
-       back to back
+     - flows A, B, A and A, B, C, A with unequal lengths, A then k other
+       flows then A for k = 0 to 7, flows f and f ^ 16 back to back
    * - ``+test=weight_race``
      - a weight write against enqueues of that flow in flight, SHIFT changes
    * - ``+test=registers``
      - register map, reset values, ERROR cases, wait states
    * - ``+test=core_reset``
-     - core reset in mid-traffic, falling in a valid-and-ready cycle on each
-       port, re-enqueue of the same flows, AHB access during and in the first
-       cycle after
+     - core reset in mid-traffic, 200 ps before an edge with both ports
+       valid and ready, AHB accesses during it and right after, SHIFT and
+       WEIGHT after it, a core reset while a core access waits
    * - ``+test=fabric_reset``
-     - fabric reset in mid-traffic and during a weight write, first access
-       after it
+     - fabric reset in mid-traffic and at 16 points of a WEIGHT write (flow 0
+       and the word's other flow unchanged, FLOW_SELECT reads 0), first
+       access after it
    * - ``+test=reset_release``
      - an address phase during the synchronizer's hold, answered ERROR
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
-modes, layout, the power grid and IR drop. CI runs the lock, design and bench
-groups with mutants on every landing, and coverage from RTL freeze on. It
-also takes the flow at full size through detailed routing, proves that
-netlist equal to the RTL, and runs the early sign-off checks on the placed
-design. Our own scripts cover what the sign-off command does not measure:
+modes, layout, the power grid and IR drop. CI runs on every landing:
+
+- the model's own tests
+- the function checks of the sign-off command (lock, design and bench, and
+  mutants)
+- the flow at full size through placement
+- the early sign-off check on the placed layout
+- the floorplan check
+
+Coverage joins the function checks at RTL freeze. Our own scripts cover what
+the sign-off command does not measure:
 
 - a scan shift simulation through every chain
 - a short four-state simulation in which no control output (``enq_ready``,
@@ -837,3 +1024,15 @@ design. Our own scripts cover what the sign-off command does not measure:
 
 The block is one level, so its own timing is the flat timing and no separate
 flat run is needed.
+
+
+Open items
+==========
+
+- The dequeue pins, ``core_clk`` and ``core_rst_n`` stand beside the notch
+  instead of on its inner edges and miss the 40 um target (section
+  Floorplan, Pins).
+- The power grid has M9 straps only. The second attempt at the M8 and M9 grid
+  is under way (section Power grid and IR drop).
+- The recalibrated outline waits for its floorplan run (section Floorplan,
+  Outline and size).
