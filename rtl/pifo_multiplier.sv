@@ -14,8 +14,6 @@ module pifo_multiplier (
   logic [19:0]      upper;
 
   // PARTIAL PRODUCTS
-  // The multiplicand is a register and the multiplier comes late from the
-  // table, so the multiples are ready and each digit only picks one.
   assign triple = {2'b00, multiplicand} + {1'b0, multiplicand, 1'b0};
 
   for (genvar d = 0; d < 7; d++) begin : g_row

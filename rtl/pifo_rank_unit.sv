@@ -1,4 +1,4 @@
-// Rank unit: flow table, two-stage multiply and the finish stage with its admission test.
+// Rank unit: flow table, operand register, two-stage multiply and the finish stage with its admission test.
 module pifo_rank_unit (
   input  logic                              clk,
   input  logic                              rst,
@@ -62,6 +62,13 @@ module pifo_rank_unit (
   logic [RANK_BITS-1:0] table_flast_q [2];
   logic [WINV_BITS-1:0] table_winv_q [2];
   logic [15:0][1:0]     head_select;         // bank and half of a fresh head entry
+
+  // OPERAND STAGE
+  logic                 operand_valid;
+  logic [FLOW_BITS-1:0] operand_flow;
+  logic [LEN_BITS-1:0]  operand_len;
+  logic [RANK_BITS-1:0] operand_flast;
+  logic [WINV_BITS-1:0] operand_winv;
 
   // MULTIPLY AND FINISH STAGES
   logic                      m1_valid;
@@ -136,6 +143,7 @@ module pifo_rank_unit (
   logic [WINV_BITS-1:0]      table_winv [2];
   logic [1:0]                table_hit;
   logic [RANK_BITS-1:0]      table_flast_kept [2];
+  logic                      operand_hit;
   logic [27:0]               product;
   logic [INCREMENT_BITS-1:0] shifted;
   logic [27:0]               low_mask;
@@ -256,8 +264,8 @@ module pifo_rank_unit (
 
   // FRESH READ DATA
   // The selects come from registers and settle before the read data. The head
-  // entry feeds the multiplier and has its own network with a one-hot register,
-  // the second entry and a weight read share the other.
+  // entry feeds the operand register and has its own network with a one-hot
+  // register, the second entry and a weight read share the other.
   assign other_select = table_fresh[1] ? table_flow[1][4:0] : weight_target[4:0];
 
   always_ff @(posedge clk) begin
@@ -344,12 +352,34 @@ module pifo_rank_unit (
     end
   end
 
+  // OPERAND STAGE
+  // The head entry's half is registered before the multiply, so that no
+  // arithmetic follows the long wires from the far banks.
+  assign operand_hit = finish_write & (operand_flow == m2_flow);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      operand_valid <= 1'b0;
+    end else if (advance) begin
+      operand_valid <= table_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance) begin
+      operand_flow <= table_flow[0];
+      operand_len <= table_len[0];
+      operand_flast <= table_flast_kept[0];
+      operand_winv <= table_winv[0];
+    end
+  end
+
   // MULTIPLY STAGE 1
   pifo_multiplier u_multiplier (
     .clk          (clk),
     .advance      (advance),
-    .multiplicand (table_len[0]),
-    .multiplier   (table_winv[0]),
+    .multiplicand (operand_len),
+    .multiplier   (operand_winv),
     .product      (product)
   );
 
@@ -357,14 +387,14 @@ module pifo_rank_unit (
     if (rst) begin
       m1_valid <= 1'b0;
     end else if (advance) begin
-      m1_valid <= table_valid[0];
+      m1_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance) begin
-      m1_flow <= table_flow[0];
-      m1_flast <= table_flast_kept[0];
+      m1_flow <= operand_flow;
+      m1_flast <= operand_hit ? finish : operand_flast;
     end
   end
 

@@ -131,6 +131,10 @@ module pifo_rank_unit_tb;
   logic [RANK_BITS-1:0] previous_vtime = '0;
   int  path_empty_hits = 0;
   int  lag_cases = 0;
+  int  forward_incoming = 0;             // write-back hits, by the stage the flow is in
+  int  forward_table = 0;
+  int  forward_operand = 0;
+  int  forward_multiply = 0;
 
   // Bench knobs
   int  grant_percent = 100;
@@ -356,6 +360,22 @@ module pifo_rank_unit_tb;
       if (u_rank.collision) begin
         collisions_seen++;
       end
+      if (u_rank.finish_write) begin
+        if (u_rank.enqueue_read && u_rank.in_flow == u_rank.m2_flow) begin
+          forward_incoming++;
+        end
+        for (int i = 0; i < 2; i++) begin
+          if (u_rank.table_valid[i] && u_rank.table_flow[i] == u_rank.m2_flow) begin
+            forward_table++;
+          end
+        end
+        if (u_rank.operand_valid && u_rank.operand_flow == u_rank.m2_flow) begin
+          forward_operand++;
+        end
+        if (u_rank.m1_valid && u_rank.m1_flow == u_rank.m2_flow) begin
+          forward_multiply++;
+        end
+      end
 
       // The finish stage sees a new V one cycle after the model takes it, so the
       // model's scrub waits until the inserts of that cycle are checked.
@@ -525,6 +545,16 @@ module pifo_rank_unit_tb;
     idle(3);
   endtask
 
+  // A flow, then distance - 1 other flows, then the flow or its word partner
+  // again, all back to back. The others sit in other banks.
+  task automatic repeat_after(input int distance, input logic [FLOW_BITS-1:0] flow, input bit partner);
+    send(flow, 14'(200 + 7 * distance));
+    for (int k = 1; k < distance; k++) begin
+      send(flow + FLOW_BITS'(k), 14'(300 + 11 * k));
+    end
+    send(partner ? flow ^ FLOW_BITS'(16) : flow, 14'(90 + distance));
+  endtask
+
   task automatic random_traffic(input int count, input int flow_span, input int gap_percent);
     for (int i = 0; i < count; i++) begin
       logic [FLOW_BITS-1:0] flow;
@@ -590,9 +620,27 @@ module pifo_rank_unit_tb;
     send(12'd40, 14'd64);
     drain();
 
+    // A flow returns after 0 to 6 others, so the write-back meets it in the
+    // multiply stage, the operand register, the table stage, on its table read,
+    // on a held read and after the table holds the new tag.
+    for (int distance = 1; distance <= 7; distance++) begin
+      repeat_after(distance, FLOW_BITS'(1024 + 32 * distance), 1'b0);
+      repeat_after(distance, FLOW_BITS'(1280 + 32 * distance), 1'b1);
+      drain();
+    end
+
+    // The same with grants withheld now and then, so the stages close up
+    grant_percent = 35;
+    for (int distance = 1; distance <= 7; distance++) begin
+      repeat_after(distance, FLOW_BITS'(1536 + 32 * distance), 1'b0);
+      repeat_after(distance, FLOW_BITS'(1536 + 32 * distance), 1'b0);
+    end
+    drain();
+    grant_percent = 100;
+
     // The tree empties while V still waits for the last extracted rank. The
     // flow's next packet reaches the finish stage at every offset around it.
-    for (int offset = 0; offset < 8; offset++) begin
+    for (int offset = 0; offset < 10; offset++) begin
       int rank_count;
       empty_tree();
       send(12'h2A5, 14'd900);
@@ -744,6 +792,11 @@ module pifo_rank_unit_tb;
     // SUMMARY
     $display("pifo_rank_unit_tb: %0d ranks checked, %0d wait cycles, %0d read collisions, %0d in-flight weight changes, %0d ranks from V on an empty path, %0d lag cases, %0d cycles",
              ranks_checked, waits_seen, collisions_seen, weight_hits_in_flight, path_empty_hits, lag_cases, cycles);
+    $display("pifo_rank_unit_tb: write-back hits %0d on a table read, %0d in the table stage, %0d in the operand register, %0d in multiply stage 1",
+             forward_incoming, forward_table, forward_operand, forward_multiply);
+    if (forward_incoming == 0 || forward_table == 0 || forward_operand == 0 || forward_multiply == 0) begin
+      report_error("a stage never met the write-back of its own flow");
+    end
     if (errors != 0 || ranks_checked < RANDOM_REQUESTS) begin
       $display("pifo_rank_unit_tb FAIL: %0d errors", errors);
       $fatal(1, "pifo_rank_unit_tb failed");
