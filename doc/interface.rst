@@ -219,7 +219,7 @@ consecutive cycles and drops only after the rank unit has stalled. It is low:
   entries, or a WEIGHT access holds the flow table
 
 Every accepted enqueue is inserted into the tree exactly once unless a core
-reset intervenes. An admitted enqueue that meets no stall reaches the root 6
+reset intervenes. An admitted enqueue that meets no stall reaches the root 7
 edges after its transfer.
 
 
@@ -437,7 +437,7 @@ Insert and extract in one cycle
   extract sees an entry exactly when the entry's insert is granted before
   the extract ("sees" means the entry is in the tree when the extract
   reaches the root). Let I be the edge at which the entry's insert request
-  loads (E+4 for an enqueue taken at E and admitted at once) and the tree be
+  loads (E+5 for an enqueue taken at E and admitted at once) and the tree be
   below 4,680 entries. Then:
 
   - An extract taken at I-2 or earlier does not see the entry.
@@ -457,7 +457,10 @@ Two dequeue requests and one entry
 Weight write against an enqueue of that flow in flight
   An enqueue taken after the WEIGHT write's OKAY uses the new weight.
   Enqueues of that flow taken earlier may use either weight, and once one of
-  them has used the new weight every later one does. The Flast write-back of
+  them has used the new weight every later one does. At most seven enqueues
+  (input register, skid buffer, table stage, operand register and multiply
+  stage 1) can be
+  taken before the OKAY and still use the old value. The Flast write-back of
   an enqueue never undoes a weight.
 
 SHIFT write against enqueues in flight

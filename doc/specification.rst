@@ -212,7 +212,7 @@ Units
    * - rank unit
      - ``u_rank``
      - core
-     - flow table (``u_table``), two-entry table stage, two-stage 14 x 14
+     - flow table (``u_table``), two-entry table stage, operand register, two-stage 14 x 14
        multiply, finish stage, write-back registers, V, scrub, reset sweep,
        weight port
    * - operation arbiter
@@ -269,27 +269,31 @@ Enqueue to root
      - the flow table samples the read address (bank and word from the flow),
        and the table stage takes the entry
    * - cycle E+1
-     - table stage: read data out of the macro (218 ps typical), forwarding
-       from the finish stage
+     - table stage: read data out of the macro (218 ps typical), bank and
+       half select, forwarding from the finish stage
    * - E+2
-     - multiply stage 1 register
+     - operand register takes the selected half
    * - E+3
-     - multiply stage 2 register
-   * - cycle E+3
-     - finish stage: F and the admission test
+     - multiply stage 1 register
    * - E+4
-     - insert request register and the table's write registers load
+     - multiply stage 2 register
    * - cycle E+4
-     - arbiter
+     - finish stage: F and the admission test
    * - E+5
-     - grant register loads, Flast lands in the table
+     - insert request register and the table's write registers load
    * - cycle E+5
-     - root works on the insert
+     - arbiter
    * - E+6
+     - grant register loads, Flast lands in the table
+   * - cycle E+6
+     - root works on the insert
+   * - E+7
      - root node registers hold the entry
 
-An admitted enqueue that meets no stall reaches the root 6 edges after its
-handshake, or 7 when it loses one alternation. The table stage holds up to
+An admitted enqueue that meets no stall reaches the root 7 edges after its
+handshake, or 8 when it loses one alternation. The operand register takes
+the selected half straight from the macros, so the far banks' wires (about
+100 um) and the multiply never share a cycle. The table stage holds up to
 two enqueues, so the read address follows the enqueue port whenever the stage
 has room. When the arbiter does not take the insert request, the rank unit
 stalls, the table stage and the skid buffer fill, and then ``enq_ready``
@@ -436,14 +440,19 @@ Forwarding and table hazards
 
 Every stage that holds a flow takes the new Flast when the finish stage
 writes that flow. These are both entries of the table stage, an entry being
-read in that cycle, and the multiply stages. Any mix of flows in flight
+read in that cycle, the operand register and multiply stage 1. Any mix of flows in flight
 therefore reads the latest tag, including A, B, A and A, B, C, A.
 Back-to-back enqueues of one flow close a one-cycle loop through the finish
 stage.
 
 The finish stage does not drive the table. Every macro write input comes
 from flops (the enables, the per-bank half enables that form the masks, the
-word and the data), which load at E+4, so Flast lands in the table at E+5.
+word and the data), which load at E+5, so Flast lands in the table at E+6.
+
+A flow that returns after k other enqueues, with no stall, meets its own
+write-back in multiply stage 1 (k = 0), the operand register (k = 1), the
+table stage (k = 2), on its table read (k = 3), by a read held one cycle
+(k = 4), or in the table itself (k = 5 and more).
 
 The macro returns unknown data for a read of the word being written at the
 same edge, and a word holds two flows (f and f ^ 16). An enqueue or weight
