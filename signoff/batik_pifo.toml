@@ -1,10 +1,13 @@
 include = "signoff/batik_pifo.limits.toml"
 design = "design.json"
 
+[vars]
+layout = "build/flow/results/final"
+
 [files]
 synth = "build/synth/batik_pifo.v"
-def = "build/flow/results/final.def"
-gds = "build/flow/results/final.gds"
+def = "$layout.def"
+gds = "$layout.gds"
 
 # MODES
 [[mode]]
@@ -55,3 +58,47 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_core_reset.release_stages", "u_fabric_reset.release_stages"]
+modes = ["func"]
+reason = "asynchronous reset pins, released in each domain through its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_enqueue.enq_ready_q", "u_enqueue.input_valid"]
+modes = ["func"]
+reason = "the raw reset forces enq_ready low so no transfer is taken at a reset edge; a flop that samples the gate while the reset falls is cleared by the synchronized reset at the next edge, with the whole domain held in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["fabric_rst_n"]
+to = ["u_regs.early_access"]
+modes = ["func"]
+reason = "asynchronous clear of the flop that records an address phase taken during the reset hold; it is set only while the synchronized reset holds and cleared only by the raw reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request", "u_core_access.acknowledge", "u_core_access.core_reset_state"]
+reason = "four-phase request and acknowledge levels, and the core's reset state, each through a two-register synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.request_target", "u_regs.request_write", "u_regs.request_data", "u_regs.request_flow"]
+reason = "payload held stable from the request's start until the acknowledge returns; the core copies it once it sees the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_access.read_data"]
+to = ["u_regs.hrdata_q"]
+reason = "read data held stable while the acknowledge is high; the register block loads it on the synchronized acknowledge"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "the register map's widest field is 14 bits, and SEQ and NONSEQ transfers are served alike, so these AHB-Lite bits are not read"
