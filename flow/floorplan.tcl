@@ -1,3 +1,9 @@
+# CELL SELECTION
+# The stock floorplan step repairs timing before any later step applies the
+# don't-use list, and then sized cells to barred fractional drives. The list
+# is applied here, ahead of that repair.
+set_dont_use $::env(DONT_USE_CELLS)
+
 # OUTLINE
 # The die is a 1.5:1 rectangle less a north-east notch of 0.4 W by 0.45 H.
 # Its height is a whole number of rows; the width and notch snap to the site
