@@ -79,6 +79,8 @@ bench:
 early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
+include verify.mk
+
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size as far as it goes, the early
 # sign-off run on the placed layout and the floorplan and scan check.

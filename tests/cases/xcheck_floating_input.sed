@@ -1,0 +1,1 @@
+/u_enqueue\.enq_ready_q/,/;/s/\.D([^)]*)/.D()/
