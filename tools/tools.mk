@@ -8,6 +8,10 @@ EQUIVALENCE ?= eqcheck
 OPENROAD_EXE ?= $(PLACE_AND_ROUTE)
 export OPENROAD_EXE
 
+# The tree builder's own options: no inverters in the tree, and a bound on
+# skew, without which it spends skew on timing.
+export PNR_CTS_ARGS ?= -no_inverters -max_skew 25
+
 TOOL_VERSIONS := $(shell $(SYNTHESIS) --version 2>/dev/null | head -1)
 
 # SYNTHESIS
