@@ -81,9 +81,20 @@ early: $(FLOW_RESULTS)/3_place.def
 
 include verify.mk
 
+# ROUTED LAYOUT CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros,
+# unconnected supplies, unrouted nets, router markers and negative slack, on
+# the final layout. What fails here must stand in signoff/pending.
+.PHONY: route-checks
+
+route-checks: final
+	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff/route
+
 # CONTINUOUS INTEGRATION
-# The function checks, then the flow at full size as far as it goes, the early
-# sign-off run on the placed layout and the floorplan and scan check.
-ci: model-test bench place early check-floorplan
+# The function checks, then the flow at full size to the final layout with
+# the early check on the placed layout, the floorplan and scan check, the
+# routed layout's checks, equivalence, the scan shift, the four-state reset
+# check and the hand-off cell report.
+ci: model-test bench place early check-floorplan route-checks equiv scan-sim xcheck handoff-report
 
 FORCE:
