@@ -49,7 +49,18 @@ stands beside this table.
      - not routed
      - 59.7% placed, 61.7% expected routed
      - `r03_recalibrated_floorplan.rst`_
+   * - r04
+     - 4a21976
+     - final (GDS, views)
+     - +8.6 (global-route parasitics)
+     - 0
+     - +10.4
+     - 74
+     - 2,371 router markers
+     - 60.7% routed
+     - `r04_first_route.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
 .. _r03_recalibrated_floorplan.rst: r03_recalibrated_floorplan.rst
+.. _r04_first_route.rst: r04_first_route.rst
