@@ -10,14 +10,15 @@ VERIFY_DEF    ?= $(or $(lastword $(wildcard $(VERIFY_STAGES:%=$(FLOW_RESULTS)/%.
 
 MACROS       = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
 LAYOUT_LEFS  = $(KIT)/lef/asap7_tech_1x_201209.lef \
-               $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) $(MACROS:%=$(KIT)/lef/%.lef)
+               $(foreach tag,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+               $(KIT)/lef/fakeregfile_32x46.lef $(KIT)/lef/fakeregfile_64x64.lef $(REGFILE_VIEW)
 LAYOUT_DIR     = $(VERIFY_DIR)/layout
 LAYOUT_NETLIST = $(LAYOUT_DIR)/$(TOP).v
 SIM_NETLIST    = $(LAYOUT_DIR)/$(TOP).sim.v
 
 .PHONY: scan-sim xcheck equiv handoff-report
 
-$(LAYOUT_DIR)/inputs.sha256: $(VERIFY_DEF) FORCE
+$(LAYOUT_DIR)/inputs.sha256: $(VERIFY_DEF) $(REGFILE_VIEW) FORCE
 	$(call stamp,$@,$(VERIFY_DEF) scripts/layout_netlist.tcl,$(VERIFY_DEF) $(LAYOUT_LEFS))
 
 $(LAYOUT_NETLIST): $(LAYOUT_DIR)/inputs.sha256

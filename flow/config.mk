@@ -15,7 +15,15 @@ export CORNER       = WC
 export CORNERS      = slow fast
 
 MACRO_NAMES       = fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64
-export ADDITIONAL_LEFS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+# The flow reads its own copy of the fakeregfile_128x64 abstract, with the
+# M4 supply bars cut back from the pin edge (make's build/views rule).
+REGFILE_VIEW ?= $(FLOW_DIR)../build/views/fakeregfile_128x64.lef
+ifeq ($(wildcard $(REGFILE_VIEW)),)
+  $(error $(REGFILE_VIEW) is missing; the register file view is written first)
+endif
+export ADDITIONAL_LEFS = $(foreach m,fakeregfile_32x46 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(m).lef) \
+	$(abspath $(REGFILE_VIEW))
 export ADDITIONAL_LIBS = $(foreach m,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)

@@ -27,7 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	SDC_FILE=$(abspath $(PNR_SDC)) \
 	PNR_DONT_USE_FILE=$(abspath $(PNR_DONT_USE))
 
-FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) \
+FLOORPLAN_INPUTS = $(PNR_NETLIST) $(PNR_SDC) $(PNR_DONT_USE) $(REGFILE_VIEW) \
 	$(addprefix $(FLOW_SCRIPTS)/,config.mk floorplan.tcl pins.tcl scan_swap.tcl macros.tcl pdn.tcl)
 PLACE_INPUTS = $(FLOW_WORK)/floorplan.key $(FLOW_SCRIPTS)/scan_stitch.tcl
 
@@ -42,23 +42,43 @@ define stage_key
 	fi
 endef
 
-.PHONY: floorplan place layout-picture check-floorplan power-grid FORCE
+.PHONY: floorplan place layout-picture layout-picture-final check-floorplan power-grid FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
 
-$(FLOW_WORK)/floorplan.key: $(PNR_NETLIST) $(PNR_DONT_USE) FORCE
+$(FLOW_WORK)/floorplan.key: $(PNR_NETLIST) $(PNR_DONT_USE) $(REGFILE_VIEW) FORCE
 	$(call stage_key,floorplan,$(FLOORPLAN_INPUTS))
 
 $(FLOW_WORK)/place.key: $(FLOW_RESULTS)/2_floorplan.def FORCE
 	$(call stage_key,place,$(PLACE_INPUTS))
 
+# REGISTER FILE VIEW
+# The kit's fakeregfile_128x64 abstract starts its M4 supply bars 0.048 um
+# from the pin edge, where the other register files keep 0.096 um, and the
+# router cannot reach a pin level with a bar without a spacing marker. The
+# flow reads a copy with the bars cut back to 0.096 um. The script must
+# refuse its own output, which has no bar left to cut.
+REGFILE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+REGFILE_VIEW    = build/views/fakeregfile_128x64.lef
+
+$(REGFILE_VIEW): $(REGFILE_KIT_LEF) scripts/fix_regfile_lef.py
+	mkdir -p $(dir $@)
+	$(PYTHON) scripts/fix_regfile_lef.py $(REGFILE_KIT_LEF) $@.new
+	! $(PYTHON) scripts/fix_regfile_lef.py $@.new $@.again > $@.again.log
+	grep -q '^FAIL: 0 M4 supply rectangles' $@.again.log
+	rm -f $@.again.log
+	mv $@.new $@
+
 # FLOORPLAN
 # The netlist and SDC are copied in as the flow's synthesis results, so the
-# flow starts from them and never runs its own synthesis.
+# flow starts from them and never runs its own synthesis. The GDS merge's
+# layer file lists the LEFs but is not rebuilt when they change, so it is
+# removed here.
 $(FLOW_RESULTS)/2_floorplan.def: $(FLOW_WORK)/floorplan.key
 	mkdir -p $(FLOW_RESULTS)
 	rm -f $(FLOW_RESULTS)/[1-6]_*
+	rm -f $(FLOW_WORK)/objects/klayout.lyt
 	cp $(PNR_NETLIST) $(FLOW_RESULTS)/1_2_yosys.v
 	cp $(PNR_SDC) $(FLOW_RESULTS)/1_2_yosys.sdc
 	$(FLOW_MAKE) do-1_synth do-floorplan
@@ -72,11 +92,17 @@ $(FLOW_RESULTS)/3_place.def: $(FLOW_WORK)/place.key
 	$(FLOW_MAKE) 3_place.odb.def
 	mv $(FLOW_RESULTS)/3_place.odb.def $@
 
-# PICTURE
+# PICTURES
+# The placed design, and the routed one once the final stage has run.
 layout-picture: $(FLOW_WORK)/layout.png
+layout-picture-final: $(FLOW_WORK)/layout_final.png
 
-$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/picture.tcl
-	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) \
+$(FLOW_WORK)/layout.png: $(FLOW_RESULTS)/3_place.def $(FLOW_SCRIPTS)/picture.tcl $(REGFILE_VIEW)
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) REGFILE_VIEW=$(abspath $(REGFILE_VIEW)) \
+		DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) -exit $(FLOW_SCRIPTS)/picture.tcl
+
+$(FLOW_WORK)/layout_final.png: $(FLOW_RESULTS)/final.def $(FLOW_SCRIPTS)/picture.tcl $(REGFILE_VIEW)
+	cd $(FLOW_WORK) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) REGFILE_VIEW=$(abspath $(REGFILE_VIEW)) \
 		DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) -exit $(FLOW_SCRIPTS)/picture.tcl
 
 # FLOORPLAN CHECK

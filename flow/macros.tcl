@@ -159,6 +159,11 @@ set level1_channel 36.18
 set level2_channel 34.02
 set tall_pitch [stack_pitch 33.6]
 
+# Columns that stand back to back keep the M1 to M3 spacing between their
+# obstructions, which cover the whole macro. The next site out leaves 0.064
+# um; at 0.01 um every such pair was a spacing marker on each layer.
+set macro_gap 0.018
+
 # NORTH BAND
 # Two tiers along the north edge of the west arm. The flow table fills four
 # pairs from the west edge, with bank b in pair b / 4 and the even banks of
@@ -168,9 +173,11 @@ set tall_pitch [stack_pitch 33.6]
 set north_top [snap_y [expr { $core_y1 - 33.6 }] down]
 set north_bottom [expr { $north_top - $tall_pitch }]
 set west $::core_x0
+set gap 0
 for { set pair 0 } { $pair < 4 } { incr pair } {
   set banks [lrange $table [expr { 4 * $pair }] [expr { 4 * $pair + 3 }]]
-  set x_my [snap_x $west up]
+  set x_my [snap_x [expr { $west + $gap }] up]
+  set gap $macro_gap
   set x_r0 [snap_x [expr { $x_my + $wide + $table_channel }] up]
   place_column [list [lindex $banks 0] [lindex $banks 2]] $x_my $north_bottom MY
   set west [place_column [list [lindex $banks 1] [lindex $banks 3]] $x_r0 $north_bottom R0]
@@ -199,9 +206,11 @@ place_column [lrange $pair_insts 2 3] $x_r0 $north_bottom R0
 # the dequeue results to the east edge.
 set south_bottom [snap_y $::core_y0 up]
 set east $core_x1
+set gap 0
 for { set index 2 } { $index >= 0 } { incr index -1 } {
   set pair_insts [level3_index $level3 $index]
-  set x_r0 [snap_x [expr { $east - $wide }] down]
+  set x_r0 [snap_x [expr { $east - $gap - $wide }] down]
+  set gap $macro_gap
   set x_my [snap_x [expr { $x_r0 - $arm_channel - $wide }] down]
   place_column [lrange $pair_insts 0 1] $x_my $south_bottom MY
   place_column [lrange $pair_insts 2 3] $x_r0 $south_bottom R0
@@ -219,8 +228,8 @@ set x_my [snap_x [expr { $x_r0 - $level1_channel - $narrow }] down]
 place_column [lrange $level1 4 6] $x_r0 $south_bottom R0
 place_column [lrange $level1 0 3] $x_my $south_bottom MY
 
-set x_r0 [snap_x [expr { $x_my - $wide }] down]
+set x_r0 [snap_x [expr { $x_my - $macro_gap - $wide }] down]
 set x_my [snap_x [expr { $x_r0 - $level2_channel - $wide }] down]
 place_column [lrange $level2 2 3] $x_r0 $south_bottom R0
 place_column [lrange $level2 0 1] $x_my $south_bottom MY
-place_column [list [lindex $level2 4]] [snap_x [expr { $x_my - $wide }] down] $south_bottom R0
+place_column [list [lindex $level2 4]] [snap_x [expr { $x_my - $macro_gap - $wide }] down] $south_bottom R0

@@ -15,8 +15,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 # A VSS and a VDD strap every 4.32 um, so that every macro, the 6.08 um ones
 # too, lies under straps of both nets, and no cell is more than 2.2 um of
 # rail from a stack of its net. At 6.48 um the rails between stacks dropped
-# 17 mV under rows of strong drivers.
-add_pdn_stripe -grid core -layer M9 -width 1.2 -spacing 0.96 -pitch 4.32 -offset 1.08
+# 17 mV under rows of strong drivers. Straps wider than 1.0 um must stand
+# 1.0 um apart on M9, so both gaps of the pitch are exactly that.
+add_pdn_stripe -grid core -layer M9 -width 1.16 -spacing 1.0 -pitch 4.32 -offset 1.08
 
 # One M8 strap in every gap between two rails, VDD and VSS in turn. They
 # tie the M9 straps together along the rows, across the corner into the

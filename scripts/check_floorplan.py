@@ -27,6 +27,10 @@ SITE = 0.054
 ROW = 0.27
 M4_PITCH = 0.048
 
+# The register files' obstructions cover the whole macro on M1 to M3, so
+# neighbours keep that spacing or more between them.
+MACRO_SPACING = 0.018
+
 # Room in front of a macro's pin edge for hold buffers, in BUFx2 cells an
 # input. A gap behind a macro is either closed or leaves rows at least one
 # M9 pitch wide, so that they reach a stacked via of each supply.
@@ -318,6 +322,21 @@ def macros(design, masters, core, settings, report):
                  else f"{len(bad_grid)} off, such as {bad_grid[0]}")
 
     boxes = {name: box(c, masters) for name, c in placed.items()}
+    close = []
+    names = sorted(boxes)
+    for index, first in enumerate(names):
+        ax0, ay0, ax1, ay1 = boxes[first]
+        for second in names[index + 1:]:
+            bx0, by0, bx1, by1 = boxes[second]
+            gap = max(bx0 - ax1, ax0 - bx1, by0 - ay1, ay0 - by1)
+            if gap < MACRO_SPACING - 1e-6:
+                close.append((gap, plain(first), plain(second)))
+    close.sort()
+    report.check("macro spacing", not close,
+                 f"every two macros at least {MACRO_SPACING} um apart" if not close
+                 else f"{len(close)} pairs closer than {MACRO_SPACING} um, such as {close[0][1]} and "
+                      f"{close[0][2]} ({close[0][0]:.3f} um)")
+
     pin_side = {name: "west" if c["orient"] == "N" else "east" for name, c in placed.items()}
 
     def east_edge(top):

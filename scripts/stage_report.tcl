@@ -33,11 +33,16 @@ switch $::env(REPORT_PARASITICS) {
   extraction {
     # A route with shorts may refuse extraction. Its figures then rest on
     # wires estimated from the placement.
+    # The timer sees no wires of an extraction until it is read back as SPEF.
+    set spef $::env(REPORTS_DIR)/${stage}_${mode}_${corner}.spef
     if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
       puts "stage_report: no extraction ($message)"
       estimate_parasitics -placement
       figure ${prefix}_parasitics estimated
     } else {
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
       figure ${prefix}_parasitics extracted
     }
   }

@@ -48,8 +48,14 @@ model = ["tb/models/fakeregfile_32x46.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# The platform's abstract starts its M4 supply bars 0.048 um from the pin
+# edge, where the other two register files keep 0.096 um, and a pin level
+# with a bar cannot be reached without a spacing marker. The flow uses a copy
+# made at build time with the bars starting at 0.096 um, and nothing else
+# changed.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/views/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 # SCAN
