@@ -59,8 +59,30 @@ stands beside this table.
      - 2,371 router markers
      - 60.7% routed
      - `r04_first_route.rst`_
+   * - r05
+     - pending
+     - final (GDS, views)
+     - +26.4 (timed without wires)
+     - 0
+     - -12.9 (timed without wires)
+     - 24
+     - 0 router markers
+     - 60.2% routed
+     - `r05_clean_route.rst`_
+   * - r06
+     - pending
+     - final (GDS, views)
+     - +34.3
+     - 0
+     - +12.6
+     - 24
+     - 0 router markers
+     - 60.6% routed
+     - `r06_extracted_repair.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
 .. _r03_recalibrated_floorplan.rst: r03_recalibrated_floorplan.rst
 .. _r04_first_route.rst: r04_first_route.rst
+.. _r05_clean_route.rst: r05_clean_route.rst
+.. _r06_extracted_repair.rst: r06_extracted_repair.rst
