@@ -60,7 +60,7 @@ stands beside this table.
      - 60.7% routed
      - `r04_first_route.rst`_
    * - r05
-     - pending
+     - 19a0608
      - final (GDS, views)
      - +26.4 (timed without wires)
      - 0
@@ -70,7 +70,7 @@ stands beside this table.
      - 60.2% routed
      - `r05_clean_route.rst`_
    * - r06
-     - pending
+     - 19a0608
      - final (GDS, views)
      - +34.3
      - 0
