@@ -770,17 +770,27 @@ Macros are placed by region, each R0 or MY with its pin edge (M4, the left
 edge in R0) facing its stage, on the placement grid, with halos that leave
 room for about five buffers an input.
 
-- Inner corner: arbiter, root, level 1 (7 macros of 6.08 x 16.8 um) and
-  level 2 (5 macros of 8.36 x 28.0 um), and the dequeue port. Root and
-  level-one logic sit where the enqueue and dequeue paths meet, and
-  congestion is expected there.
-- South arm: the level-3 macros (8.36 x 33.6 um) in facing pairs around logic
-  channels of at least 14 um, holding the level-3 stage. Narrower rows beside
-  a macro get no taps. A pair with its channel is 30.7 um wide, so three
-  pairs in two rows (12 macros) fill the arm. The other 4 stand as a facing
-  pair just west of the inner corner.
-- West part, north band: the 16 flow-table macros in columns facing the rank
-  unit, which sits between the enqueue pins and the corner.
+- A macro column blocks M2 and M4, so only M6 crosses it. Logic that
+  exchanges many signals stands on one side of a column.
+- Inner corner: root, arbiter and dequeue port. Level 1 (7 macros of
+  6.08 x 16.8 um) is a facing pair around a 36 um channel on the corner
+  line, with its three-macro column at the corner so the root sits above
+  it. Level 2 (5 macros of 8.36 x 28.0 um) is a facing pair around a 34 um
+  channel just west of it, with its fifth macro behind.
+- Level 3 (16 macros of 8.36 x 33.6 um) is grouped by word slice: macro i of
+  every bank holds the same 64 bits, so a pair's write data and first
+  read-mux stage stay local (trial global-route overflow fell from 2,835 to
+  813 tracks with this grouping, run r03). Slices 0 to 2 stand as facing
+  pairs in two tiers in the south arm; slice 3 stands as a pair against the
+  notch, its channel opening down to the inner corner.
+- West part, north band: the 16 flow-table macros as four facing pairs in
+  two tiers, with the rank unit under them, between the enqueue pins and the
+  corner.
+- Channels in front of pin edges are 6.5 to 36 um of rows. Every row gets a
+  tap at each end, and the floorplan check holds each cell to 30 um of a tap
+  and each pin edge to room for five hold buffers an input.
+- Macros that stand back to back are 0.064 um apart, the M4 spacing between
+  their edge shapes.
 - South edge, west part: register block and crossings, next to the AHB pins.
 
 .. list-table::
@@ -797,6 +807,15 @@ room for about five buffers an input.
        b and i = 0 to 3
    * - flow table
      - ``u_rank.u_table.g_bank[b].u_ram.g_128x64.u_macro``, b = 0 to 15
+
+The platform's abstract of the 128 x 64 register file starts its M4 supply
+bars 0.048 um from the pin edge, where the 32 x 46 and 64 x 64 views keep
+0.096 um. A wire to a pin level with a bar then breaks M4 spacing, and the
+first routes left 2,216 router markers at those pins (run r04). The flow
+uses a copy of that abstract made at build time with the bars starting at
+0.096 um, as in the other two views, and nothing else changed. The macro has
+no layout, so its abstract is its only physical view, and the sign-off
+configuration names the copy.
 
 Pins
 ----
@@ -836,10 +855,18 @@ Power grid and IR drop
 
 - M1 and M2 rails along the rows, M8 straps along the rows and M9 straps
   across them, with stacked vias down to the rails and to the macros' M4
-  power pins. Nothing else uses M8 or M9.
-- In the first floorplan the M8 straps cut the stacked vias from M9 to the
-  rails beside them, so the first grid had M9 straps only. A second attempt
-  at the M8 and M9 grid is under way (see Open items).
+  power pins. Nothing else uses M8 or M9, and the block's supply pins are
+  the M9 straps.
+- The grid builder drops every stacked via that passes through an M8 shape,
+  even one of its own net, so M8 straps laid over the rails cut those rails
+  off. The M8 straps (0.12 um) therefore run between each pair of rails,
+  VDD and VSS alternating, and stop at the macros. The M9 straps are
+  1.16 um wide with 1.0 um between opposite nets, the closest that keeps
+  M9's spacing rule. The M2 to M9 stacks are two cuts wide at a 0.114 um
+  pitch, and the macro stacks from M4 four cuts wide.
+- The flow's estimate on the placed design, with 2.0 mW per macro and the
+  default activity, drops 8.3 mV on VDD and 8.9 mV on VSS (run r05).
+  Without M8 the worst VDD drop was 18.0 mV (run r03).
 - The static drop budget is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
 - Each SRAM macro is taken at 2.0 mW, 88 mW for the 44.
@@ -1041,7 +1068,5 @@ Open items
 - The dequeue pins, ``core_clk`` and ``core_rst_n`` stand beside the notch
   instead of on its inner edges and miss the 40 um target (section
   Floorplan, Pins).
-- The power grid has M9 straps only. The second attempt at the M8 and M9 grid
-  is under way (section Power grid and IR drop).
-- The recalibrated outline waits for its floorplan run (section Floorplan,
-  Outline and size).
+- Global routing ends with 24 tracks of overflow under the third pair of
+  flow-table macros, although detailed routing is clean (run r06).
