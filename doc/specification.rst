@@ -789,8 +789,8 @@ room for about five buffers an input.
 - Channels in front of pin edges are 6.5 to 36 um of rows. Every row gets a
   tap at each end, and the floorplan check holds each cell to 30 um of a tap
   and each pin edge to room for five hold buffers an input.
-- Macros that stand back to back are 0.064 um apart, the M4 spacing between
-  their edge shapes.
+- Macros that stand back to back are 0.064 um apart. At 0.010 um their edge
+  shapes gave 48 spacing markers (run r04).
 - South edge, west part: register block and crossings, next to the AHB pins.
 
 .. list-table::
