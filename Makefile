@@ -71,7 +71,7 @@ SIGNOFF_FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 .PHONY: model-test bench early ci
 
 model-test:
-	$(PYTHON) -m unittest discover -s model -t .
+	$(PYTHON) -m unittest discover -s model
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_FUNCTION_CHECKS) --out build/signoff/function
