@@ -13,6 +13,8 @@ PNR_DONT_USE ?= build/approved/dont_use.txt
 PNR_CORES    ?= 4
 PICTURE_TOOL ?= openroad
 PYTHON       ?= python3
+REGFILE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
+REGFILE_VIEW    = build/views/fakeregfile_128x64.lef
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_SCRIPTS)/config.mk \
@@ -59,9 +61,6 @@ $(FLOW_WORK)/place.key: $(FLOW_RESULTS)/2_floorplan.def FORCE
 # router cannot reach a pin level with a bar without a spacing marker. The
 # flow reads a copy with the bars cut back to 0.096 um. The script must
 # refuse its own output, which has no bar left to cut.
-REGFILE_KIT_LEF = $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef
-REGFILE_VIEW    = build/views/fakeregfile_128x64.lef
-
 $(REGFILE_VIEW): $(REGFILE_KIT_LEF) scripts/fix_regfile_lef.py
 	mkdir -p $(dir $@)
 	$(PYTHON) scripts/fix_regfile_lef.py $(REGFILE_KIT_LEF) $@.new
