@@ -60,15 +60,20 @@ set_output_delay {*}$fabric_outside -max 900 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0 $ahb_outputs
 
 # SCAN PORTS
-# The chains are stitched after placement. Until then the scan ports reach no cell and these exceptions
-# would match no path, so they are set once the scan inputs have loads.
-set scan_loads [get_pins -quiet -of_objects [get_nets -quiet {scan_in[*]}]]
-if {[llength $scan_loads] > 0} {
-  # scan_en holds every scan mux on its functional input, so the scan inputs carry no data in this mode.
-  set_false_path -from [get_ports {scan_in[*]}]
-  # The scan outputs are observed only in shift mode.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
+# Each chain's ports belong to its clock. In this mode scan_en holds every scan
+# mux on its functional input and nothing outside samples the scan outputs, so
+# the ports get a nominal outside delay of 100 ps. They stay constrained, so a
+# chain's last register still meets the period into its output.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
+set_input_delay {*}$core_outside -max 100 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 100 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fabric_outside -max 100 [get_ports {scan_in[16]}]
+set_input_delay {*}$fabric_outside -min 0 [get_ports {scan_in[16]}]
+set_output_delay {*}$fabric_outside -max 100 [get_ports {scan_out[16]}]
+set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[16]}]
 
 # CLOCK DOMAIN CROSSINGS
 # core_clk and fabric_clk are asynchronous. Every crossing goes through a two-flop synchronizer or a payload
