@@ -79,6 +79,16 @@ stands beside this table.
      - 0 router markers
      - 60.6% routed
      - `r06_extracted_repair.rst`_
+   * - r07
+     - 19a0608
+     - whole sign-off run
+     - +43.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 24
+     - 0
+     - 60.6% routed
+     - `r07_first_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -86,3 +96,4 @@ stands beside this table.
 .. _r04_first_route.rst: r04_first_route.rst
 .. _r05_clean_route.rst: r05_clean_route.rst
 .. _r06_extracted_repair.rst: r06_extracted_repair.rst
+.. _r07_first_signoff.rst: r07_first_signoff.rst
