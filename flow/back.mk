@@ -44,7 +44,9 @@ route: $(FLOW_REPORTS)/5_route.figures
 final: $(FLOW_REPORTS)/6_final.figures
 
 # A stage whose results were removed, by a stage before it among others, is
-# run again even when its inputs are unchanged.
+# run again even when its inputs are unchanged. final.def is a hard link
+# that outlives the removal of 6_final.def, so the final stage looks for its
+# database too.
 $(FLOW_WORK)/cts.key: $(FLOW_RESULTS)/3_place.def FORCE
 	@test -e $(FLOW_RESULTS)/4_cts.def || rm -f $@
 	$(call stage_key,cts,$(CTS_INPUTS))
@@ -54,7 +56,7 @@ $(FLOW_WORK)/route.key: $(FLOW_REPORTS)/4_cts.figures FORCE
 	$(call stage_key,route,$(ROUTE_INPUTS))
 
 $(FLOW_WORK)/final.key: $(FLOW_REPORTS)/5_route.figures FORCE
-	@test -e $(FLOW_RESULTS)/final.def || rm -f $@
+	@test -e $(FLOW_RESULTS)/final.def -a -e $(FLOW_RESULTS)/6_final.odb || rm -f $@
 	$(call stage_key,final,$(FINAL_INPUTS))
 
 # CLOCK TREE

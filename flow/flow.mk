@@ -105,12 +105,18 @@ $(FLOW_WORK)/layout_final.png: $(FLOW_RESULTS)/final.def $(FLOW_SCRIPTS)/picture
 		DEF_FILE=$< IMAGE_FILE=$@ $(PICTURE_TOOL) -exit $(FLOW_SCRIPTS)/picture.tcl
 
 # FLOORPLAN CHECK
-# The check must first be seen to catch a pin moved off its edge.
+# The check must first be seen to catch a pin moved off its edge, and a
+# macro grid strap moved into the open core.
 check-floorplan: $(FLOW_RESULTS)/3_place.def
 	sed -f tests/cases/pin_off_edge.sed $< > $(FLOW_WORK)/pin_off_edge.def
 	! PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/pin_off_edge.def \
 		> $(FLOW_WORK)/pin_off_edge.log
 	grep '^FAIL pins enqueue' $(FLOW_WORK)/pin_off_edge.log
+	sed -E '0,/NEW M6 ([0-9]+) \+ SHAPE STRIPE \( [0-9]+ [0-9]+ \) \( [0-9]+ [0-9]+ \)/s//NEW M6 \1 + SHAPE STRIPE ( 40000 60000 ) ( 47000 60000 )/' \
+		$< > $(FLOW_WORK)/strap_off_macro.def
+	! PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $(FLOW_WORK)/strap_off_macro.def \
+		> $(FLOW_WORK)/strap_off_macro.log
+	grep '^FAIL macro straps' $(FLOW_WORK)/strap_off_macro.log
 	PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $<
 
 # POWER GRID

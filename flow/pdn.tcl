@@ -6,8 +6,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 rails, M8 straps along the rows and M9 straps across them; the
-# M9 straps are the block's supply pins. Nothing of the grid lies on M3 to
-# M7 but the stacked vias, which keeps those layers for signals.
+# M9 straps are the block's supply pins. Outside the macros nothing of the
+# grid lies on M3 to M7 but the stacked vias, which keeps those layers for
+# signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
@@ -37,9 +38,25 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 2 -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACROS
-# The register files' supply pins are horizontal M4 bars, 0.768 um apart for
-# each net; every M9 strap that crosses a macro reaches each bar of its net
-# with a stacked via four cuts wide.
+# The register files' supply pins are horizontal M4 bars, and the two small
+# ones have a bar of each net only every 1.536 um. A stack from a bar
+# straight up to M9 gets a single V5 cut, because its M6 landing can be no
+# taller than the bar, and the grid builder drops it where the M9 strap
+# straddles the macro edge. At 8 mW a macro that left the level-1 register
+# files 31 mV down. Each macro therefore has its own mesh instead: M5 straps
+# across all its bars, and M6 straps of M6's widest legal width, so that an
+# M5 crossing takes 40 V5 cuts and an M9 crossing 25 cuts on each level.
 define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -grid_over_boundary \
   -voltage_domains CORE
-add_pdn_connect -grid macros -layers {M4 M9} -max_columns 4 -cut_pitch 0.114
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 1.128 -pitch 2.88 -offset 1.0 \
+  -starts_with POWER
+add_pdn_stripe -grid macros -layer M6 -width 0.544 -spacing 0.896 -pitch 2.88 -offset 1.5 \
+  -starts_with POWER
+
+# The wide V6 rule lays 0.288 um bar cuts 0.034 um apart, where the deck
+# wants 0.045, so V6 takes square cuts at the 0.114 um pitch instead. Five
+# columns keep the M7 landing under M7's largest width across (0.64 um).
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.114 -max_columns 5 \
+  -dont_use_vias {M7_M6widePWR1p152}

@@ -27,11 +27,20 @@ if { [info exists ::env(PNR_GRID_FAULT)] && $::env(PNR_GRID_FAULT) } {
 }
 
 # LOADS
-# Every register file at 2.0 mW; the cells at their power with the tool's
-# default activity, an estimate until the workload's activity is read.
+# Every register file at its Liberty power, which is almost all clock pin
+# energy at the SDC's period, plus the specification's 2.0 mW, as the
+# sign-off charges it (about 8 mW each). The cells at their power with the
+# tool's default activity, an estimate until the workload's activity is read.
+set macro_extra 2.0e-3
+set macro_total 0.0
 foreach inst $macros {
-  set_pdnsim_inst_power -inst [$inst getName] -power 2.0e-3
+  set liberty_power [lindex [sta::instance_power [sta::find_instance [$inst getName]] [sta::cmd_scene]] 3]
+  set macro_power [expr { $liberty_power + $macro_extra }]
+  set_pdnsim_inst_power -inst [$inst getName] -power $macro_power
+  set macro_total [expr { $macro_total + $macro_power }]
 }
+puts $report [format "NOTE load: %d register files, %.1f mW in all, %.2f mW each on average" \
+  [llength $macros] [expr { $macro_total * 1000 }] [expr { $macro_total * 1000 / max(1, [llength $macros]) }]]
 
 # ANALYSIS
 # The parent feeds every M9 strap, so the sources lie along the straps.

@@ -22,6 +22,7 @@ SIGNAL_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 SUPPLY_WIRE_LAYERS = {"M1", "M2", "M8", "M9"}
 SUPPLY_STRAP_LAYERS = {"M8", "M9"}
 SUPPLY_PIN_LAYERS = {"M8", "M9"}
+MACRO_STRAP_LAYERS = {"M5", "M6"}
 MACRO_ORIENTATIONS = {"N", "FN"}
 SITE = 0.054
 ROW = 0.27
@@ -150,11 +151,14 @@ def read_def(path):
         design["pins"][name] = pin
 
     design["supply_wires"] = []
-    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)\s+\(([^)]*)\)\s*(\(|\S+)",
+    for match in re.finditer(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+\+\s+SHAPE\s+(\w+)\s+\(([^)]*)\)\s*(?:\(([^)]*)\)|(\S+))",
                              sections(text, "SPECIALNETS")):
-        layer, width, shape, _, after = match.groups()
-        is_via = after != "("
-        design["supply_wires"].append((layer, int(width), shape, is_via))
+        layer, width, shape, start, end, via = match.groups()
+        is_via = via is not None
+        first = start.split()
+        points = [first, [a if a != "*" else b for a, b in zip(end.split(), first)] if end else first]
+        span = tuple(int(value) / dbu for value in (*points[0], *points[1]))
+        design["supply_wires"].append((layer, int(width), shape, is_via, span))
 
     design["nets"] = {}
     design["signal_layers"] = set()
@@ -184,7 +188,11 @@ def read_settings(flow_dir):
                 settings[match.group(1)] = match.group(2)
     with open(os.path.join(flow_dir, "pdn.tcl")) as handle:
         pdn = handle.read()
-    settings["strap_layers"] = set(re.findall(r"add_pdn_stripe\b[^\n]*-layer\s+(\S+)", pdn))
+    macro_grids = set(re.findall(r"define_pdn_grid\b[^\n]*-name\s+(\S+)[^\n]*-macro\b", pdn))
+    settings["strap_layers"] = set()
+    settings["macro_strap_layers"] = set()
+    for grid, layer in re.findall(r"add_pdn_stripe\b[^\n]*-grid\s+(\S+)[^\n]*-layer\s+(\S+)", pdn):
+        settings["macro_strap_layers" if grid in macro_grids else "strap_layers"].add(layer)
     settings["grid_pin_layers"] = set()
     for pins in re.findall(r"define_pdn_grid\b[^\n]*-pins\s+(\{[^}]*\}|\S+)", pdn):
         settings["grid_pin_layers"].update(pins.strip("{}").split())
@@ -554,7 +562,7 @@ def pins(design, geometry, settings, report):
                  "west of every AHB-Lite pin" if west_end else "test pins mixed with the AHB-Lite pins")
 
 
-def layers(design, settings, report):
+def layers(design, masters, settings, report):
     low, high = settings.get("MIN_ROUTING_LAYER"), settings.get("MAX_ROUTING_LAYER")
     ok = low in SIGNAL_LAYERS and high in SIGNAL_LAYERS
     report.check("signal layer settings", ok, f"routing layers {low} to {high}")
@@ -566,11 +574,37 @@ def layers(design, settings, report):
     report.check("signal pins", not pins_high, "all on M1 to M7" if not pins_high else f"pins on {sorted(pins_high)}")
 
     strap_layers = settings["strap_layers"]
-    ok = strap_layers and strap_layers <= SUPPLY_WIRE_LAYERS and settings["grid_pin_layers"] <= SUPPLY_PIN_LAYERS
+    macro_layers = settings["macro_strap_layers"]
+    ok = strap_layers and strap_layers <= SUPPLY_WIRE_LAYERS and macro_layers <= MACRO_STRAP_LAYERS \
+        and settings["grid_pin_layers"] <= SUPPLY_PIN_LAYERS
     report.check("supply settings", bool(ok),
-                 f"straps on {sorted(strap_layers)}, grid pins on {sorted(settings['grid_pin_layers'])}")
-    wires = {layer for layer, width, shape, is_via in design["supply_wires"]
-             if not is_via and shape in ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE", "BLOCKWIRE")}
+                 f"straps on {sorted(strap_layers)}, over macros on {sorted(macro_layers)}, "
+                 f"grid pins on {sorted(settings['grid_pin_layers'])}")
+
+    # Straps on M5 and M6 belong to the macros' own grid, so they must stay
+    # over a macro and leave those layers to signals everywhere else. An M6
+    # strap may run on into the halo, onto an M9 strap across the macro edge.
+    halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
+    halo_y = float(settings.get("MACRO_ROWS_HALO_Y", "0"))
+    macro_boxes = [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)
+                   for x0, y0, x1, y1 in (box(c, masters) for c in design["components"].values()
+                                          if is_macro(masters, c))]
+    strays = []
+    wires = set()
+    for layer, width, shape, is_via, span in design["supply_wires"]:
+        if is_via or shape not in ("STRIPE", "RING", "FOLLOWPIN", "COREWIRE", "BLOCKWIRE"):
+            continue
+        if layer in MACRO_STRAP_LAYERS:
+            x0, y0, x1, y1 = span
+            inside = any(bx0 <= min(x0, x1) and max(x0, x1) <= bx1 and by0 <= min(y0, y1) and max(y0, y1) <= by1
+                         for bx0, by0, bx1, by1 in macro_boxes)
+            if not inside:
+                strays.append(f"{layer} ({x0:.3f}, {y0:.3f}) to ({x1:.3f}, {y1:.3f})")
+            continue
+        wires.add(layer)
+    report.check("macro straps", not strays,
+                 "every M5 and M6 strap over a macro or its halo" if not strays
+                 else f"{len(strays)} M5 or M6 straps beyond the macros' halos, such as {strays[0]}")
     ok = bool(wires) and wires <= SUPPLY_WIRE_LAYERS and SUPPLY_STRAP_LAYERS <= wires
     report.check("supply wires", ok, f"straps and rails on {sorted(wires)}, else only stacked vias; "
                  f"straps on {' and '.join(sorted(SUPPLY_STRAP_LAYERS))} required")
@@ -734,7 +768,7 @@ def main():
         taps(design, masters, report)
         register_block(design, masters, report)
     pins(design, geometry, settings, report)
-    layers(design, settings, report)
+    layers(design, masters, settings, report)
     scan(design, masters, args.stage, report)
     print("FLOORPLAN CHECK " + ("FAIL" if report.failed else "PASS"))
     return 1 if report.failed else 0
