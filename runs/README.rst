@@ -89,6 +89,16 @@ stands beside this table.
      - 0
      - 60.6% routed
      - `r07_first_signoff.rst`_
+   * - r08
+     - pending
+     - final (GDS, views)
+     - +24.7 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 1
+     - 0 router markers
+     - 60.8% routed
+     - `r08_macro_grid.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -97,3 +107,4 @@ stands beside this table.
 .. _r05_clean_route.rst: r05_clean_route.rst
 .. _r06_extracted_repair.rst: r06_extracted_repair.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
+.. _r08_macro_grid.rst: r08_macro_grid.rst
