@@ -90,7 +90,7 @@ stands beside this table.
      - 60.6% routed
      - `r07_first_signoff.rst`_
    * - r08
-     - pending
+     - a57dd4a
      - final (GDS, views)
      - +24.7 (sign-off)
      - 0
