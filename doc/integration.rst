@@ -108,11 +108,14 @@ Power
 =====
 
 The supplies are ``VDD`` and ``VSS``, with pins on the M9 straps. M8 and M9
-carry power only. Each register-file macro is budgeted at 2.0 mW, 88 mW for
-the 44. The specification's static drop limit is 2% of 0.7 V (14 mV) per
-rail. The block is one level, so its own grid takes the whole budget when
-fed at every M9 strap; the chip's grid adds its drop on top, and the two
-levels must share the 2% between them when the block is placed.
+carry power only, and M5 and M6 also carry supply straps over the macros.
+The specification budgets each register-file macro at 2.0 mW; the sign-off
+charges that on top of the macros' Liberty clock energy, about 8 mW a macro
+and 375 mW for the block in the sustained workload. The specification's
+static drop limit is 2% of 0.7 V (14 mV) per rail, and the block's own grid
+drops 8.2 mV on VDD and 8.5 mV on VSS when fed at every M9 strap (run r08).
+The chip's grid adds its drop on top, so the two levels must share the 2%
+between them: the chip has about 5.5 mV left at the block's M9 pins.
 
 Known limits
 ============

@@ -854,19 +854,27 @@ Power grid and IR drop
 ======================
 
 - M1 and M2 rails along the rows, M8 straps along the rows and M9 straps
-  across them, with stacked vias down to the rails and to the macros' M4
-  power pins. Nothing else uses M8 or M9, and the block's supply pins are
-  the M9 straps.
+  across them, with stacked vias down to the rails. The block's supply pins
+  are the M9 straps. Signals never use M8 or M9.
 - The grid builder drops every stacked via that passes through an M8 shape,
   even one of its own net, so M8 straps laid over the rails cut those rails
   off. The M8 straps (0.12 um) therefore run between each pair of rails,
   VDD and VSS alternating, and stop at the macros. The M9 straps are
   1.16 um wide with 1.0 um between opposite nets, the closest that keeps
   M9's spacing rule. The M2 to M9 stacks are two cuts wide at a 0.114 um
-  pitch, and the macro stacks from M4 four cuts wide.
-- The flow's estimate on the placed design, with 2.0 mW per macro and the
-  default activity, drops 8.3 mV on VDD and 8.9 mV on VSS (run r05).
-  Without M8 the worst VDD drop was 18.0 mV (run r03).
+  pitch.
+- Over the macros a mesh of M5 straps (0.312 um) and M6 straps (0.544 um,
+  the widest legal), one VDD and VSS pair every 2.88 um, ties each macro's
+  M4 supply bars to M9: four or five V4 cuts from each bar to each strap of
+  its net, 40 V5 cuts at each M5 and M6 crossing and 25 cuts on each of V6
+  to V8 at each M9 crossing. A stack straight from a 0.096 um bar to M9 can
+  hold only one V5 cut, because its M6 landing can be no taller than the
+  bar, and such stacks left the level-1 macros 31 mV down (run r07).
+- The sign-off charges each register file its Liberty's clock energy
+  (1.345 pJ an edge on each of two clock pins, about 6 mW at 1.1 GHz) and
+  the specified 2.0 mW on top, about 8 mW a macro and 355 mW for the 44.
+  At that charge the routed layout drops 8.2 mV on VDD and 8.5 mV on VSS
+  (run r08). At 2.0 mW a macro the level-1 drop would be about 2 mV.
 - The static drop budget is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
 - Each SRAM macro is taken at 2.0 mW, 88 mW for the 44.

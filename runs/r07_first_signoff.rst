@@ -47,7 +47,7 @@ Causes and fixes:
   at any standard cell. The sign-off charges each register file about 8 mW:
   its Liberty's clock energy (1.345 pJ an edge on each of two clock pins,
   about 5.9 mW at 1.1 GHz) plus the specification's 2.0 mW. The grid's
-  connection to the small macros is being strengthened.
+  connection to the small macros was strengthened in r08.
 - The record needs a whole run with ``--record`` on the final layout.
 
 Mutant survivors noted by the run: a rank compare bit stuck in the level-2
