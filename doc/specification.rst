@@ -1049,22 +1049,40 @@ coverage and mutants, and checks equivalence, crossings, timing in both
 modes, layout, the power grid and IR drop. CI runs on every landing:
 
 - the model's own tests
-- the function checks of the sign-off command (lock, design and bench, and
-  mutants)
-- the flow at full size through placement
-- the early sign-off check on the placed layout
-- the floorplan check
+- the function checks of the sign-off command (lock, design, bench,
+  mutants and coverage)
+- the flow at full size to the final layout, with the early sign-off check
+  on the placed layout and the floorplan check
+- the sign-off command's constrained, sdc, exceptions, macros, grid,
+  routing and slack checks on the routed layout
+- equivalence of the routed and the synthesized netlists with the RTL
+  (``make equiv``)
+- our own scripts below
 
-Coverage joins the function checks at RTL freeze. Our own scripts cover what
-the sign-off command does not measure:
+Our own scripts cover what the sign-off command does not measure:
 
-- a scan shift simulation through every chain
-- a short four-state simulation in which no control output (``enq_ready``,
-  ``deq_req_ready``, ``deq_rsp_valid``, ``ahb_hreadyout``, ``ahb_hresp``) is
-  unknown after reset
-- the approved-list report with the SLVT share
-- a floorplan check of the placed design against utilization, keep-outs, pin
-  sides, macro orientation, scan chains and routing layers
+- a scan shift simulation through every chain of the routed netlist
+  (``make scan-sim``), which traces each chain and its inversions
+- a short four-state simulation of the RTL and of the routed netlist in
+  which no control output (``enq_ready``, ``deq_req_ready``,
+  ``deq_rsp_valid``, ``ahb_hreadyout``, ``ahb_hresp``) is unknown after
+  reset (``make xcheck``)
+- the hand-off report of every instance's cell with the approved list and
+  the SLVT share (``make handoff-report``)
+- a floorplan check of the placed design against utilization over the L,
+  keep-outs, channels, tap reach, pin sides, macro orientation and spacing,
+  supply layers, scan chains and routing layers (``make check-floorplan``)
+- the flow's static drop estimate with the macros charged as the sign-off
+  charges them (``make power-grid``)
+
+Each was first seen to fail on a planted fault. Known weaknesses:
+
+- Two mutants survive the testbench within the bars: a rank compare bit
+  stuck in the level-2 side-entry sort, and a clock pin inverted at the
+  clock gate of the core access's read data, which no cycle-based run can
+  show.
+- The four-state netlist check drives idle inputs only.
+- The scan simulation checks shift, not capture.
 
 The block is one level, so its own timing is the flat timing and no separate
 flat run is needed.
