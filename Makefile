@@ -90,6 +90,15 @@ include verify.mk
 route-checks: final
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff/route
 
+# SIGN-OFF
+# Every stage from a clean checkout to the hand-off views, the whole sign-off
+# run in both modes, and our own scripts for what it does not measure.
+.PHONY: signoff
+
+signoff: handoff
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
+	$(MAKE) --no-print-directory check-floorplan power-grid equiv scan-sim xcheck handoff-report
+
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size to the final layout with
 # the early check on the placed layout, the floorplan and scan check, the
