@@ -99,6 +99,16 @@ stands beside this table.
      - 0 router markers
      - 60.8% routed
      - `r08_macro_grid.rst`_
+   * - r09
+     - a57dd4a
+     - whole sign-off run, SIGNOFF PASS
+     - +24.7 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 1
+     - 0
+     - 60.8% routed
+     - `r09_signoff_pass.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -108,3 +118,4 @@ stands beside this table.
 .. _r06_extracted_repair.rst: r06_extracted_repair.rst
 .. _r07_first_signoff.rst: r07_first_signoff.rst
 .. _r08_macro_grid.rst: r08_macro_grid.rst
+.. _r09_signoff_pass.rst: r09_signoff_pass.rst
