@@ -1094,5 +1094,5 @@ Open items
 - The dequeue pins, ``core_clk`` and ``core_rst_n`` stand beside the notch
   instead of on its inner edges and miss the 40 um target (section
   Floorplan, Pins).
-- Global routing ends with 24 tracks of overflow under the third pair of
-  flow-table macros, although detailed routing is clean (run r06).
+- Global routing ends with 1 track of overflow, although detailed routing
+  is clean (run r08).
