@@ -12,6 +12,9 @@ The sign-off command ran every check in both modes on the r08 layout
     figures: ... power_mw=374.82 period_ns=0.909 setup_slack_ns=0.024733 hold_slack_ns=0.012385 ...
     SIGNOFF PASS batik_pifo: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+.. image:: r08_routed.png
+   :width: 480
+
 Against r07:
 
 .. list-table::
