@@ -71,8 +71,8 @@ The runs named below are the testbench's ``+test=`` runs.
        pairwise compare stage with a one-hot select, late refills to a side
        slot. Spacing extracts apart was rejected, since it breaks one
        operation a cycle.
-     - ``backtoback`` for the function, placed timing at SS on the refill
-       chain (run records)
+     - ``backtoback`` for the function; sign-off timing at SS on the refill
+       chain, +53.0 ps into the dequeue result register (run r09)
    * - R6
      - Extract through root way 0, then through way 3. In one level-1 cycle
        node 3 is updated while node 0's refill must be sorted in before its

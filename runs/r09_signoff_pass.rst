@@ -45,6 +45,26 @@ Against r07:
 Setup slack fell by 19 ps with the macro mesh, which takes M5 and M6 tracks
 over the macros.
 
+The critical loops of the specification on the sign-off's SS timing
+(functional mode, extracted parasitics):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Worst path
+     - Slack
+   * - Root node update
+     - ``u_tree.u_root.root_side_slot[24]`` to ``root_slot[98]``
+     - +24.7 ps
+   * - Level node update
+     - a level-3 macro's read data to ``u_tree.u_level3.result_entry[139]``
+     - +24.9 ps
+   * - Extract refill chain (review R5)
+     - ``u_tree.u_level2.refilled_slot[13]`` through the pairwise select to
+       ``u_dequeue.result_flow[1]``
+     - +53.0 ps
+
 What the run notes and leaves to us:
 
 - The register files are black boxes: DRC, LVS and timing through them rest
