@@ -6,7 +6,8 @@ The plan of the block was reviewed before any design work, by working
 concrete cases through it against the requirements alone. Rows R1 to R10 come
 from the first review and S1 to S4 from a second pass over the fixed plan.
 Rows F1 to F3 are faults found after the plan, while the RTL and the
-testbench were brought up. Every row is a fault shown with a failing case.
+testbench were brought up, and F4 to F8 come from a review of the design as
+built, done the same way. Every row is a fault shown with a failing case.
 The fixes are in *Batik-PIFO specification* and *Batik-PIFO interface*. High
 severity means a wrong order, a lost entry, a deadlock or a missed target,
 and medium a fault confined to resets, races or sizing. F3 was a fault of the
@@ -180,3 +181,44 @@ The runs named below are the testbench's ``+test=`` runs.
      - testbench
      - The testbench drives the AHB inputs 0.1 ns after the edge.
      - ``registers``
+   * - F4
+     - Both streams always valid, the ready rule read as "fewer than two
+       waiting after this edge" with a grant at edge N freeing a place for a
+       request taken at N: R2, taken at 2, waits behind R1, which loses to
+       an insert, then loses again itself and leaves at edge 7 (latency 5).
+     - high (wording)
+     - The design already counts as the fix asks: ready in the cycle ending
+       at N needs at most one request waiting after N-1, not counting a
+       grant that loads at N. The specification and interface now say so.
+     - the latency check (at most 4) in every run; ``workload`` shows 4
+   * - F5
+     - The dequeue pins, ``core_clk`` and ``core_rst_n`` on the notch's
+       inner edges give 70 router markers for 35 pins, since the router
+       treats the notch of a polygon die as an obstruction.
+     - high (missed target)
+     - None yet. The pins stand on the outer edges beside the notch, 68 to
+       95 um from the inner corner, and the miss is listed as open.
+     - the floorplan check (``make check-floorplan``), run r02
+   * - F6
+     - The block's grid drops 8.5 mV of the 14 mV limit, and the chip's grid
+       adds its own drop at the block's pins, so a block that used the whole
+       2% would leave the chip nothing.
+     - medium
+     - The 2% is shared: 1.3% (9.1 mV) for the block, held by a goal in the
+       sign-off configuration, and 0.7% (4.9 mV) for the chip's grid.
+     - whole sign-off run (r09: 1.21%)
+   * - F7
+     - ``core_rst_n`` falls while ``core_clk`` is stopped. The core's reset
+       state needs a core edge, so STATUS still reads 0, a WEIGHT write
+       starts a request and no acknowledge comes.
+     - medium
+     - Each clock must run for at least two edges while its reset is
+       asserted, as the synchronous resets need anyway. The specification
+       and interface state it.
+     - none (a rule for the chip's clocking)
+   * - F8
+     - The hand-off lacked the routed database, which the requirements list
+       among the deliverables.
+     - low
+     - ``make handoff`` copies it as ``batik_pifo.odb``.
+     - ``make handoff``

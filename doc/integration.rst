@@ -40,6 +40,9 @@ Views
    * - Constraints
      - ``batik_pifo.sdc``, ``batik_pifo_shift.sdc``
      - functional and scan shift modes
+   * - Routed database
+     - ``batik_pifo.odb``
+     - the router's own format, for ECOs on the block
    * - Cell report
      - ``cells.tsv``
      - every instance's cell and threshold, from ``make handoff-report``
@@ -114,8 +117,9 @@ charges that on top of the macros' Liberty clock energy, about 8 mW a macro
 and 375 mW for the block in the sustained workload. The specification's
 static drop limit is 2% of 0.7 V (14 mV) per rail, and the block's own grid
 drops 8.2 mV on VDD and 8.5 mV on VSS when fed at every M9 strap (run r08).
-The chip's grid adds its drop on top, so the two levels must share the 2%
-between them: the chip has about 5.5 mV left at the block's M9 pins.
+The chip's grid adds its drop on top, so the 2% is shared out: the block
+takes 1.3% (9.1 mV), which its own sign-off holds it to, and the chip's grid
+must keep its drop to the block's M9 pins within 0.7% (4.9 mV).
 
 Known limits
 ============

@@ -230,10 +230,11 @@ A dequeue request is taken at every ``core_clk`` edge at which
 ``deq_req_valid`` and ``deq_req_ready`` are both high. Call that edge X.
 
 ``deq_req_ready`` comes from a register and is forced low while
-``core_rst_n`` is low. It is high when the tree holds an entry that no
-accepted request has claimed and fewer than two accepted requests would be
-waiting for their grant after this edge. Accepting a request claims one
-entry. Requests can be taken in consecutive cycles.
+``core_rst_n`` is low. In the cycle that ends at edge N it is high when the
+tree holds an entry that no accepted request has claimed and at most one
+accepted request waits for its grant after edge N-1, counting a request
+taken at N-1 and not counting a grant that loads at N. Accepting a request
+claims one entry. Requests can be taken in consecutive cycles.
 
 Each accepted request produces exactly one result, in request order, unless a
 core reset intervenes. The result has no ready, so the consumer takes every
@@ -457,10 +458,10 @@ Two dequeue requests and one entry
 Weight write against an enqueue of that flow in flight
   An enqueue taken after the WEIGHT write's OKAY uses the new weight.
   Enqueues of that flow taken earlier may use either weight, and once one of
-  them has used the new weight every later one does. At most seven enqueues
-  (input register, skid buffer, table stage, operand register and multiply
-  stage 1) can be
-  taken before the OKAY and still use the old value. The Flast write-back of
+  them has used the new weight every later one does. Of the enqueues taken
+  before the OKAY, only the last seven can still use the old value (those
+  still in the table stage, the operand register or the multiply stages
+  when the table write lands). The Flast write-back of
   an enqueue never undoes a weight.
 
 SHIFT write against enqueues in flight
@@ -501,8 +502,10 @@ Resets
 
 Both resets are asserted asynchronously and released through a synchronizer
 that holds the domain in reset for two more edges of its clock. A reset may be
-asserted at any time, for any width, and each clock must run while its reset
-is released. No port takes a transfer while the logic behind it is in reset.
+asserted at any time and for any width. Each clock must run for at least
+two edges while its reset is asserted, because every flop behind the
+synchronizers resets synchronously, and must run while its reset is
+released. No port takes a transfer while the logic behind it is in reset.
 
 Core reset alone
 ----------------

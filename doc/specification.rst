@@ -97,9 +97,11 @@ and releases on the second edge of its clock. Its output is the synchronous,
 active-high reset of the domain. Every other flop has a synchronous reset or
 none, because the ASAP7 scan flops have no asynchronous reset. The one
 exception is the register block's hold record (see Fabric reset alone). In
-``test_mode`` the synchronized resets are held inactive. Each clock must run
-while its reset is released. A reset may be asserted at any time and for any
-width.
+``test_mode`` the synchronized resets are held inactive. A reset may be
+asserted at any time and for any width. Each clock must run for at least two
+edges while its reset is asserted, since the flops reset synchronously and
+the core's reset state reaches the fabric through a register, and must run
+while its reset is released.
 
 No port takes a transfer while the logic behind it is in reset. Each ready
 output is the AND of its register and the raw reset of its domain, so a reset
@@ -329,9 +331,10 @@ Arbiter
 - The occupancy is inserts granted minus extracts granted (13 bits). An
   insert is granted only while the occupancy is below 4,680.
 - The unclaimed count is inserts granted minus dequeue requests accepted.
-  ``deq_req_ready`` (registered) is high when an unclaimed entry exists and
-  fewer than two requests would be waiting after this edge, and accepting a
-  request claims one entry. An extract is therefore never granted on an
+  ``deq_req_ready`` (registered) is high in the cycle that ends at edge N
+  when an unclaimed entry exists and at most one request waits after edge
+  N-1, counting one taken at N-1 and not one whose grant loads at N.
+  Accepting a request claims one entry. An extract is therefore never granted on an
   empty tree, and an accepted request never waits for an insert still in the
   rank unit.
 - The arbiter's empty flag is registered and is high when the occupancy is 0,
@@ -739,8 +742,9 @@ placement for 62% on the routed design, and the new outline's figures come
 from the floorplan run that follows.
 
 The recalibrated outline (run r03) is 218.7 x 145.8 um, 540 rows, with an
-87.48 x 65.61 um notch, and the core is 25,364 um2. The expected routed area
-is taken from the placed design:
+87.48 x 65.61 um notch (26,147 um2 of die). The core sits 1.08 um inside
+the die's outer edges, which leaves 25,364 um2 of core. The expected routed
+area is taken from the placed design:
 
 .. list-table::
    :header-rows: 1
@@ -875,11 +879,13 @@ Power grid and IR drop
   the specified 2.0 mW on top, about 8 mW a macro and 355 mW for the 44.
   At that charge the routed layout drops 8.2 mV on VDD and 8.5 mV on VSS
   (run r08). At 2.0 mW a macro the level-1 drop would be about 2 mV.
-- The static drop budget is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
+- The static drop limit is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
-- Each SRAM macro is taken at 2.0 mW, 88 mW for the 44.
 - In a hierarchy the limit is shared between the levels, since their drops
-  add. This block is one flat level and takes the whole 2%.
+  add. We give the block 1.3% (9.1 mV) from its M9 pins to its cells and
+  macros, and the chip's grid the other 0.7% (4.9 mV) up to the block's
+  pins. The sign-off configuration tightens its drop limit to the block's
+  1.3%.
 
 
 Timing budgets

@@ -9,6 +9,12 @@ synth = "build/synth/batik_pifo.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The specification shares the 2% drop limit between the block (1.3%) and
+# the chip's grid (0.7%), since their drops add.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.3
+
 # MODES
 [[mode]]
 name = "func"
