@@ -67,5 +67,8 @@ Findings and fixes:
   don't-use list and sized 1,946 cells to barred fractional drives, found by
   the hand-off cell report. The list is now applied in the floorplan hook.
 
+The floorplan of these runs is the one pictured in r03; no routed picture
+was kept, since the routes were redone in r05.
+
 Not checked on these runs: extracted parasitics, post-route repair, IR drop
 after routing, DRC and LVS.

@@ -78,3 +78,6 @@ The route's timing figures in this run were not valid. The stage report
 extracted the layout but timed it with no wires, because an extraction only
 reaches the timer through a written and re-read SPEF. The post-route repair
 had the same fault and changed nothing. Both are mended in r06.
+
+The routed layout of the following run, r06, is pictured in its record;
+r05 differs from it only in the post-route repair.

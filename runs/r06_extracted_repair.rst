@@ -83,8 +83,13 @@ fakeregfile_128x64 in a scratch copy of the configuration::
 Sign-off counts utilization over the die's bounding box less its margin
 (31,104 um2, 49.4%). The flow's 60.6% is over the L-shaped core.
 
-The routed layout is in ``r06_routed.png`` and the placement in
-``r06_placed.png``.
+The routed layout and the placement:
+
+.. image:: r06_routed.png
+   :width: 480
+
+.. image:: r06_placed.png
+   :width: 480
 
 Open
 ----

@@ -1,6 +1,9 @@
 r08: a supply mesh over the register files
 ==========================================
 
+.. image:: r08_routed.png
+   :width: 480
+
 The whole sign-off run of r07 failed its IR check at the register files'
 power. Sign-off charges every register file the clock pin energy of its
 Liberty at 1.1 GHz (6.07 mW) plus the specification's 2.0 mW, 8.07 mW each
