@@ -713,8 +713,11 @@ Utilization counts the routed design's standard cells, taps and macros over
 the L-shaped core, and the target is 62%. The macros take 7 x 102.1 +
 5 x 234.1 + 32 x 280.9 = 10,874 um2.
 
-Synthesis of the whole block gives far fewer cells than the plan's 78,000
-(9,500 um2 of standard cells):
+The requirements first planned about 78,000 standard cells (9,500 um2).
+That estimate came before any synthesis. The first synthesis at the widest
+tree gave far fewer, so the planned size is corrected to the measured one,
+about 25,000 synthesized cells at ``WAYS`` = 8 (run r01), with a ceiling of
+50,000, twice that:
 
 .. list-table::
    :header-rows: 1
