@@ -97,13 +97,13 @@ route-checks: final
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan power-grid equiv scan-sim xcheck handoff-report
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed power-grid equiv scan-sim xcheck handoff-report
 
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size to the final layout with
 # the early check on the placed layout, the floorplan and scan check, the
 # routed layout's checks, equivalence, the scan shift, the four-state reset
 # check and the hand-off cell report.
-ci: model-test bench place early check-floorplan route-checks equiv scan-sim xcheck handoff-report
+ci: model-test bench place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report
 
 FORCE:

@@ -37,7 +37,7 @@ endef
 # STAGES
 # Keyed by their inputs' content like the stages before them. Each leaves its
 # database and a DEF in the results, and its figures in the reports.
-.PHONY: cts route final handoff
+.PHONY: cts route final
 
 cts: $(FLOW_REPORTS)/4_cts.figures
 route: $(FLOW_REPORTS)/5_route.figures
@@ -96,11 +96,7 @@ $(FLOW_RESULTS)/final.def: $(FLOW_WORK)/final.key
 	rm -f $(FLOW_RESULTS)/6_* $(FLOW_RESULTS)/final.* $(addprefix $(FLOW_RESULTS)/,$(VIEWS))
 	$(BACK_MAKE) do-final
 	$(BACK_MAKE) do-gds
-	grep -v '^set_driving_cell' $(PNR_SDC) > $(FLOW_RESULTS)/6_views.sdc
-	for corner in $(BACK_CORNERS); do \
-		$(BACK_MAKE) run RUN_SCRIPT=$(FLOW_SCRIPTS)/views.tcl RUN_LOG_NAME_STEM=6_views_$$corner \
-			VIEW_CORNER=$$corner VIEW_SDC=$(FLOW_RESULTS)/6_views.sdc > /dev/null || exit 1; \
-	done
+	$(write_views)
 	ln -f $(FLOW_RESULTS)/6_final.gds $(FLOW_RESULTS)/final.gds
 	ln -f $(FLOW_RESULTS)/6_final.def $@
 
@@ -110,16 +106,4 @@ $(FLOW_REPORTS)/6_final.figures: $(FLOW_RESULTS)/final.def $(REPORT_SCRIPTS)
 	cat $@
 
 # HAND-OFF
-# The abstract's obstructions are cut to the L, so the top can use the
-# notch; the script must first refuse a rectangular die.
-handoff: $(FLOW_REPORTS)/6_final.figures
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
-	cp $(FLOW_RESULTS)/final.gds $(HANDOFF)/$(TOP).gds
-	cp $(FLOW_RESULTS)/final.def $(HANDOFF)/$(TOP).def
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF)/$(TOP).v
-	cp $(FLOW_RESULTS)/6_final.odb $(HANDOFF)/$(TOP).odb
-	cp $(addprefix $(FLOW_RESULTS)/,$(VIEWS)) $(HANDOFF)/
-	$(PYTHON) scripts/lshape_abstract.py $(FLOW_RESULTS)/$(TOP).lef $(FLOW_RESULTS)/final.def --out $(HANDOFF)/$(TOP).lef
-	! $(PYTHON) scripts/lshape_abstract.py $(FLOW_RESULTS)/$(TOP).lef tests/cases/rectangular_die.def --out /dev/null
-	ls -l $(HANDOFF)
+-include $(FLOW_SCRIPTS)/handoff.mk

@@ -51,9 +51,9 @@ export MAX_ROUTING_LAYER  = M7
 export IO_PLACER_H        = M4
 export IO_PLACER_V        = M5
 
-# 1 puts the dequeue pins on the notch's inner edges, where the router marks
-# each of them; 0 puts them on the outer edges beside the notch.
-export PNR_NOTCH_PINS ?= 0
+# 1 puts the dequeue pins on the notch's inner edges, as specified; 0 puts
+# them on the outer edges beside the notch.
+export PNR_NOTCH_PINS ?= 1
 
 # Row cut-back around macros, in microns. The tap cells are also the rows'
 # end caps, so even the 6.5 um rows of the flow table's channels get a tap

@@ -5,15 +5,12 @@
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# ROUTE CHECK
-# A route with markers may refuse extraction. Its final report and views then
-# rest on wires estimated from the routes, and the grid is not analyzed.
-set report $::env(REPORTS_DIR)/6_route_check.rpt
-drt::check_drc -output_file $report
-set channel [open $report]
-set markers [regexp -all {violation type} [read $channel]]
-close $channel
-if { $markers > 0 } {
-  utl::warn FLW 960 "final_prepare: $markers router markers, parasitics are estimated"
+# EXTRACTION
+# The router's own count marks each pin on the notch's edges against the
+# notch, where no metal lies, and those markers do not stop extraction. A
+# route that extraction refuses gets a final report and views on wires
+# estimated from the routes, and the grid is not analyzed.
+if { [catch { extract_parasitics -ext_model_file $::env(RCX_RULES) } message] } {
+  utl::warn FLW 960 "final_prepare: extraction refused ($message), parasitics are estimated"
   unset ::env(RCX_RULES)
 }

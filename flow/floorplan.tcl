@@ -8,12 +8,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 # The die is a 1.5:1 rectangle less a north-east notch of 0.4 W by 0.45 H.
 # Its height is a whole number of rows; the width and notch snap to the site
 # grid and the core sits one margin inside every edge, the notch's included.
-# 540 rows give a core of 25,364 um2, sized so that the routed design comes
-# to 62% with the hold buffers, clock tree and repair still to come.
+# 534 rows give a core of 24,802 um2, sized from the routed cell area of the
+# 540-row layout so that the routed design comes to 62%.
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set die_rows 540
+set die_rows 534
 
 proc snap { value step } {
   return [format %.3f [expr { round($value / $step) * $step }]]

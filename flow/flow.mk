@@ -4,7 +4,10 @@
 # the hashes of its inputs, and the key's file is only rewritten when they
 # differ. Every stage leaves its database and a DEF in build/flow/results.
 
-FLOW_WORK    := $(abspath build/flow)
+# A trial layout can run beside the main one in a folder of its own
+# (make route FLOW_BUILD=build/trial).
+FLOW_BUILD   ?= build/flow
+FLOW_WORK    := $(abspath $(FLOW_BUILD))
 FLOW_RESULTS := $(FLOW_WORK)/results
 FLOW_SCRIPTS := $(abspath flow)
 PNR_NETLIST  ?= build/synth/batik_pifo.v
@@ -44,7 +47,7 @@ define stage_key
 	fi
 endef
 
-.PHONY: floorplan place layout-picture layout-picture-final check-floorplan power-grid FORCE
+.PHONY: floorplan place layout-picture layout-picture-final check-floorplan check-floorplan-routed power-grid FORCE
 
 floorplan: $(FLOW_RESULTS)/2_floorplan.def
 place: $(FLOW_RESULTS)/3_place.def
@@ -118,6 +121,12 @@ check-floorplan: $(FLOW_RESULTS)/3_place.def
 		> $(FLOW_WORK)/strap_off_macro.log
 	grep '^FAIL macro straps' $(FLOW_WORK)/strap_off_macro.log
 	PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $<
+
+# ROUTED FLOORPLAN CHECK
+# The same check on the final layout, where utilization is held to the
+# target's band of half a point.
+check-floorplan-routed: $(FLOW_RESULTS)/final.def
+	PNR_NOTCH_PINS=$(PNR_NOTCH_PINS) $(PYTHON) scripts/check_floorplan.py $< --stage routed
 
 # POWER GRID
 # Connection and static drop of both supplies on the placed design. The

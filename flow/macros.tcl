@@ -153,8 +153,6 @@ proc level3_index { entries index } {
 set wide 8.36
 set narrow 6.08
 set table_channel 8.64
-set north_channel 9.72
-set arm_channel 12.15
 set level1_channel 36.18
 set level2_channel 34.02
 set tall_pitch [stack_pitch 33.6]
@@ -190,11 +188,15 @@ for { set pair 0 } { $pair < 4 } { incr pair } {
     $x_r0 $core_y1]
 }
 
+# The pair against the notch takes what the band leaves as its channel, at
+# least a flow-table channel.
 set x_r0 [snap_x [expr { $notch_x - $wide }] down]
-set x_my [snap_x [expr { $x_r0 - $north_channel - $wide }] down]
-if { $x_my < $west - 1e-6 } {
-  utl::error FLW 922 "macros: the north band is [format %.2f [expr { $west - $x_my }]] um short"
+set x_my [snap_x [expr { $west + $macro_gap }] up]
+set north_channel [expr { $x_r0 - $x_my - $wide }]
+if { $north_channel < $table_channel - 1e-6 } {
+  utl::error FLW 922 "macros: the north band is [format %.2f [expr { $table_channel - $north_channel }]] um short"
 }
+puts [format "macros: north band channel %.2f um" $north_channel]
 set pair_insts [level3_index $level3 3]
 place_column [lrange $pair_insts 0 1] $x_my $north_bottom MY
 place_column [lrange $pair_insts 2 3] $x_r0 $north_bottom R0
@@ -204,7 +206,13 @@ place_column [lrange $pair_insts 2 3] $x_r0 $north_bottom R0
 # the corner line in two tiers from the south edge. The strip left under
 # the notch carries the wires from the channels' mouths to the corner and
 # the dequeue results to the east edge.
+# The three pairs share the arm's width, less their macros and the gaps
+# between pairs, as three equal channels on the site grid.
 set south_bottom [snap_y $::core_y0 up]
+set arm_width [expr { $core_x1 - $notch_x }]
+set arm_channel [expr { floor(($arm_width - 6 * $wide - 2 * $macro_gap - 3 * $::site_width) / 3 \
+  / $::site_width) * $::site_width }]
+puts [format "macros: south arm %.2f um wide, channels %.2f um" $arm_width $arm_channel]
 set east $core_x1
 set gap 0
 for { set index 2 } { $index >= 0 } { incr index -1 } {

@@ -88,14 +88,13 @@ place_row west [expr { $::corner_y - 38.0 }] 0.96 [concat \
   enq_valid enq_ready [bus enq_flow] [bus enq_len]]
 
 # DEQUEUE AND CORE CLOCK
-# Their place is within 40 um of the notch's inner corner: requests on its
-# west-facing edge, the clock, reset and results on its south-facing edge.
-# The router takes the notch for an obstruction and marks each pin there
-# twice, a short and a line-end spacing, which no wire mends. So unless
-# PNR_NOTCH_PINS is 1 they stand on the outer edges beside the notch:
-# requests, clock and reset on the north edge just west of it, results on the
-# east edge just south of it, four M4 tracks apart, so that all 31 face the
-# strip between the level-3 macros and the notch rather than a macro's back.
+# On the notch's inner edges, within 40 um of the inner corner, facing the
+# port's dequeue controller: requests on the west-facing edge, the core
+# clock, its reset and the results on the south-facing one. The router's own
+# count marks each of these pins against the notch, where no metal lies.
+# With PNR_NOTCH_PINS at 0 they stand on the outer edges beside the notch
+# instead: requests, clock and reset on the north edge just west of it,
+# results on the east edge just south of it.
 set requests {core_clk core_rst_n deq_req_valid deq_req_ready}
 set results [concat deq_rsp_valid [bus deq_rsp_flow] [bus deq_rsp_rank]]
 if { [info exists ::env(PNR_NOTCH_PINS)] && $::env(PNR_NOTCH_PINS) } {

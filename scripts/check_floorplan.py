@@ -13,7 +13,11 @@ NOTCH_WIDTH_SHARE = 0.40
 NOTCH_HEIGHT_SHARE = 0.45
 OUTLINE_TOLERANCE = 0.005
 UTILIZATION_TARGET = 62.0
-UTILIZATION_TOLERANCE = 2.0
+UTILIZATION_TOLERANCE = 0.5
+
+# The placed design's forecast of the routed figure is an estimate, held to
+# a wider band; the routed design itself is held to the target's.
+FORECAST_TOLERANCE = 2.0
 CORNER_WINDOW = 40.0
 REGISTER_WINDOW = 40.0
 CORE_CHAINS = 16
@@ -288,7 +292,7 @@ def utilization(design, masters, core, stage, report):
     share = 100.0 * (cells + macro_area) / core["area"]
     low = UTILIZATION_TARGET - UTILIZATION_TOLERANCE
     high = UTILIZATION_TARGET + UTILIZATION_TOLERANCE
-    target = f"target {UTILIZATION_TARGET:.0f} +/- {UTILIZATION_TOLERANCE:.0f}"
+    target = f"target {UTILIZATION_TARGET:.1f} +/- {UTILIZATION_TOLERANCE:.1f}"
     measured = (f"{share:.1f}% of the L-shaped core ({cells:.0f} um2 of cells and taps, "
                 f"{macro_area:.0f} of macros, core {core['area']:.0f})")
     if stage == "routed":
@@ -303,6 +307,9 @@ def utilization(design, masters, core, stage, report):
     clock = -(-clock_pins // CLOCK_PINS_PER_BUFFER) * area_of(masters, CLOCK_BUFFER)
     repair = REPAIR_SHARE * (cells - taps)
     expected = 100.0 * (cells + macro_area + hold + clock + repair) / core["area"]
+    low = UTILIZATION_TARGET - FORECAST_TOLERANCE
+    high = UTILIZATION_TARGET + FORECAST_TOLERANCE
+    target = f"forecast band {UTILIZATION_TARGET:.1f} +/- {FORECAST_TOLERANCE:.1f}"
     report.check("utilization when routed", low <= expected <= high,
                  f"{expected:.1f}% expected: hold buffers on {nets} SRAM input nets {hold:.0f} um2, "
                  f"clock tree for {clock_pins} clock pins {clock:.0f} um2, repair {repair:.0f} um2; {target}")
@@ -526,10 +533,9 @@ def pins(design, geometry, settings, report):
     edge_layer = {"west": vertical, "notch_west": vertical, "notch_south": horizontal,
                   "north_beside_notch": horizontal, "east_beside_notch": vertical, "south": horizontal}
 
-    # The router marks every pin on a notch edge, so unless PNR_NOTCH_PINS
-    # is 1, from the make command line or the flow's settings, the notch's
-    # pins stand on the outer edges beside it.
-    notch_pins = os.environ.get("PNR_NOTCH_PINS", "").strip() or settings.get("PNR_NOTCH_PINS", "0").strip()
+    # With PNR_NOTCH_PINS at 0, from the make command line or the flow's
+    # settings, the notch's pins stand on the outer edges beside it.
+    notch_pins = os.environ.get("PNR_NOTCH_PINS", "").strip() or settings.get("PNR_NOTCH_PINS", "1").strip()
     on_notch = notch_pins == "1"
     signal = {name: pin for name, pin in design["pins"].items() if pin["use"] in ("SIGNAL", "CLOCK", "RESET")}
     grouped = set()
