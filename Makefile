@@ -89,6 +89,19 @@ include verify.mk
 
 route-checks: final
 	signoff run $(SIGNOFF_CONFIG) --only constrained,sdc,exceptions,macros,grid,routing,slack --out build/signoff/route
+	$(MAKE) --no-print-directory router-markers
+
+# The router's own count marks every pin on the notch's edges against the
+# notch (signoff/pending). Any other marker fails, and the script must first
+# be seen to catch one added to the report.
+.PHONY: router-markers
+
+router-markers: final
+	sed -f tests/cases/router_marker_off_notch.sed $(FLOW_REPORTS)/5_route_drc.rpt > $(FLOW_WORK)/marker_off_notch.rpt
+	! $(PYTHON) scripts/router_markers.py $(FLOW_WORK)/marker_off_notch.rpt $(FLOW_RESULTS)/final.def \
+		> $(FLOW_WORK)/marker_off_notch.log
+	grep '^OTHER Short M4 net:enq_valid' $(FLOW_WORK)/marker_off_notch.log
+	$(PYTHON) scripts/router_markers.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_RESULTS)/final.def
 
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
@@ -97,7 +110,7 @@ route-checks: final
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed power-grid equiv scan-sim xcheck handoff-report
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck handoff-report
 
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size to the final layout with

@@ -46,17 +46,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # files 31 mV down. Each macro therefore has its own mesh instead: M5 straps
 # across all its bars, and M6 straps of M6's widest legal width, so that an
 # M5 crossing takes 40 V5 cuts and an M9 crossing 25 cuts on each level.
-define_pdn_grid -name macros -macro -cells {fakeregfile_.*} -grid_over_boundary \
-  -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 1.128 -pitch 2.88 -offset 1.0 \
-  -starts_with POWER
-add_pdn_stripe -grid macros -layer M6 -width 0.544 -spacing 0.896 -pitch 2.88 -offset 1.5 \
-  -starts_with POWER
+# The level-1 register files are 6.08 um wide, so at that pitch each gets
+# one M5 strap of each net, and all of a macro's current runs along it. Their
+# mesh takes M5 straps at half the pitch, which took their worst drop from
+# 12.6 to 9.5 mV in the flow's estimate (run r11).
+foreach {grid cells m5_spacing m5_pitch} {
+  macros_narrow {fakeregfile_32x46} 0.408 1.44
+  macros {fakeregfile_64x64 fakeregfile_128x64} 1.128 2.88
+} {
+  define_pdn_grid -name $grid -macro -cells $cells -grid_over_boundary -voltage_domains CORE
+  add_pdn_stripe -grid $grid -layer M5 -width 0.312 -spacing $m5_spacing -pitch $m5_pitch -offset 1.0 \
+    -starts_with POWER
+  add_pdn_stripe -grid $grid -layer M6 -width 0.544 -spacing 0.896 -pitch 2.88 -offset 1.5 \
+    -starts_with POWER
 
-# The wide V6 rule lays 0.288 um bar cuts 0.034 um apart, where the deck
-# wants 0.045, so V6 takes square cuts at the 0.114 um pitch instead. Five
-# columns keep the M7 landing under M7's largest width across (0.64 um).
-add_pdn_connect -grid macros -layers {M4 M5}
-add_pdn_connect -grid macros -layers {M5 M6}
-add_pdn_connect -grid macros -layers {M6 M9} -cut_pitch 0.114 -max_columns 5 \
-  -dont_use_vias {M7_M6widePWR1p152}
+  # The wide V6 rule lays 0.288 um bar cuts 0.034 um apart, where the deck
+  # wants 0.045, so V6 takes square cuts at the 0.114 um pitch instead. Five
+  # columns keep the M7 landing under M7's largest width across (0.64 um).
+  add_pdn_connect -grid $grid -layers {M4 M5}
+  add_pdn_connect -grid $grid -layers {M5 M6}
+  add_pdn_connect -grid $grid -layers {M6 M9} -cut_pitch 0.114 -max_columns 5 \
+    -dont_use_vias {M7_M6widePWR1p152}
+}

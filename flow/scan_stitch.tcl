@@ -175,7 +175,10 @@ while { $removed } {
 # Every scan flop's SE hangs on a two-level buffer tree from scan_en: a
 # BUFx4 for each group of up to 24 flops within a 12 um tile, and a BUFx8
 # for each group of up to 16 of those within a 48 um tile. The clock gates'
-# test enables stay on the port.
+# test enables stay on the port. The tree's buffers are kept from timing
+# repair, which removes buffers for area on paths that meet and once left a
+# trunk buffer driving 39 enables (run r11); hold buffers may still go on
+# the nets.
 proc group_by_tile { items tile limit } {
   set keyed {}
   foreach item $items {
@@ -246,6 +249,9 @@ set trunks [drive_groups [group_by_tile $leaves [expr { 48 * $dbu }] 16] \
 set scan_en_net [[$block findBTerm scan_en] getNet]
 foreach trunk $trunks {
   [lindex $trunk 2] connect $scan_en_net
+}
+foreach buffer [concat $leaves $trunks] {
+  [[lindex $buffer 2] getInst] setDoNotTouch 1
 }
 puts "scan_stitch: scan_en drives [llength $trunks] trunk and [llength $leaves] leaf buffers"
 
