@@ -127,3 +127,18 @@ input_ns = [0.0, 0.1]
 name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.1]
+
+# HAND-OFF VIEWS
+# The committed abstract, timing views and pin tables equal the ones that
+# make handoff has just built; make views refreshes the committed copies.
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/handoff/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/handoff/*.lib"
+
+[[rebuilt]]
+committed = "views/*.rst"
+built = "build/handoff/*.rst"
