@@ -111,6 +111,18 @@ router-markers: final
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck handoff-report
+	$(MAKE) --no-print-directory loop-slack
+
+# CRITICAL LOOPS
+# The worst setup slack of each critical loop, read from the last whole
+# sign-off run's table at SS in the functional mode. The script must first
+# refuse a table without setup rows.
+.PHONY: loop-slack
+
+loop-slack:
+	! $(PYTHON) scripts/loop_slack.py tests/cases/loop_slack_hold_only.tsv > build/signoff/loop_slack_bad.txt
+	grep '^FAIL inputs: no setup slack rows' build/signoff/loop_slack_bad.txt
+	$(PYTHON) scripts/loop_slack.py build/signoff/$(TOP)/timing/func/SS/sta.tsv
 
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size to the final layout with
