@@ -1023,8 +1023,8 @@ and checks at every edge in core reset that the ready outputs and
        less), activity for power
    * - ``+test=backtoback``
      - 65 back-to-back extracts under root way 0, with ranks ascending and
-       then descending, then extracts and inserts interleaved on one node and
-       across ways
+       then descending, 600 ranks between 1 and 31 drained back to back, then
+       extracts and inserts interleaved on one node and across ways
    * - ``+test=fill_drain``
      - fill to 4,680, full, drain to empty at one request a cycle, extract
        latency at light load
@@ -1041,11 +1041,13 @@ and checks at every edge in core reset that the ready outputs and
    * - ``+test=weight_race``
      - a weight write against enqueues of that flow in flight, SHIFT changes
    * - ``+test=registers``
-     - register map, reset values, ERROR cases, wait states
+     - register map, reset values, ERROR cases, reads whose address phase
+       falls in the second cycle of an ERROR response, wait states
    * - ``+test=core_reset``
      - core reset in mid-traffic, 200 ps before an edge with both ports
-       valid and ready, AHB accesses during it and right after, SHIFT and
-       WEIGHT after it, a core reset while a core access waits
+       valid and ready and with a SHIFT write as the last core access, AHB
+       accesses during it and right after, SHIFT and WEIGHT after it, a core
+       reset while a core access waits
    * - ``+test=fabric_reset``
      - fabric reset in mid-traffic and at 16 points of a WEIGHT write (flow 0
        and the word's other flow unchanged, FLOW_SELECT reads 0), first
@@ -1086,10 +1088,28 @@ Our own scripts cover what the sign-off command does not measure:
 
 Each was first seen to fail on a planted fault. Known weaknesses:
 
-- Two mutants survive the testbench within the bars: a rank compare bit
-  stuck in the level-2 side-entry sort, and a clock pin inverted at the
-  clock gate of the core access's read data, which no cycle-based run can
-  show.
+- A rank bit stuck in the side-entry compare of slot 7 in the level-2
+  refilled sort (``u_tree.u_level2.u_refilled_sort``) changes no output.
+  The refilled register carries a side entry only to fill a hole. Its node
+  then holds at most seven entries and slot 7 is unused, which forces that
+  slot's compare result low. The same stuck bit on slot 3 or 6 fails the
+  backtoback, fill_drain and workload runs. The mutants check proves the
+  slot-7 mutant equivalent (``Property proved``) when its proof ends within
+  the time limit, and lists it as a survivor when it does not.
+- An inverted clock pin on the read-data clock gate of the core access
+  (``u_core_access.u_data_gate``) changes timing only, and no simulation
+  without delays can show it. The gated clock then rises at the falling
+  edge of ``core_clk`` in the cycle in which ``finish`` is high.
+  ``finish_data`` comes from registers that change only at rising edges,
+  and the fabric samples the read data only after the acknowledge, which
+  rises half a cycle later. Static timing shows the fault. On a synthesized
+  copy with it, the read-data registers are endpoints of the inverted clock
+  (``u_core_access.read_data[0]$_DFF_P_ (rising edge-triggered flip-flop
+  clocked by core_clk')``), and the path from the core access's state
+  register is captured at 454.5 ps instead of 909 ps. With ideal clocks
+  that path keeps 115.9 ps of setup slack. The fault therefore passes every
+  check while the half-cycle path fits, and fails the sign-off's slack
+  check (setup) when it does not.
 - The four-state netlist check drives idle inputs only.
 - The scan simulation checks shift, not capture.
 
