@@ -75,6 +75,14 @@ synchronizer (``pifo_sync``) that resets to 1:
 - the access request level, from fabric to core
 - the access acknowledge level, from core to fabric
 
+``core_clk`` and ``core_rst_n`` enter on the notch's south-facing inner edge,
+beside the dequeue results and 3 to 4 um from the inner corner. The root,
+arbiter and dequeue port sit at that corner and hold the tightest loops, so
+the clock's trunk is shortest to them, and the dequeue controller in the
+notch, which shares the clock, meets the block where the port budgets are
+taken. ``fabric_clk`` and ``fabric_rst_n`` enter on the south edge beside
+the AHB-Lite pins and the register block.
+
 A synchronizer that resets to 1 reads as busy until it has sampled the other
 side, so neither side starts a transfer before it knows that the other one is
 idle. The access payload (target, write, data[13:0] and flow) sits in fabric
@@ -770,6 +778,13 @@ area is taken from the placed design:
 We chose 540 rows over 536 (62.6%) so that more hold buffers than planned
 still keep the routed figure under 63%.
 
+That outline routed at 60.8% (run r08): the repair after routing took less
+area than the table allows. The outline is therefore sized again from r08's
+routed cell and macro area, 15,421 um2, for 62%. That gives 534 rows,
+216.27 x 144.18 um with an 86.508 x 64.80 um notch, 24,802 um2 of core and
+31,182 um2 of bounding box. It routes at 62.1% (run r12), and the floorplan
+check holds the routed design to 62 +/- 0.5 points.
+
 Macro placement
 ---------------
 
@@ -793,6 +808,9 @@ room for about five buffers an input.
 - West part, north band: the 16 flow-table macros as four facing pairs in
   two tiers, with the rank unit under them, between the enqueue pins and the
   corner.
+- The south arm's three channels share the arm's width less its six macros,
+  and the north band's channel against the notch takes what the flow-table
+  pairs leave, so both follow the outline (12.04 and 9.14 um at 534 rows).
 - Channels in front of pin edges are 6.5 to 36 um of rows. Every row gets a
   tap at each end, and the floorplan check holds each cell to 30 um of a tap
   and each pin edge to room for five hold buffers an input.
@@ -836,12 +854,12 @@ Pins
    * - west
      - enqueue
      - 28
-   * - north, just west of the notch
-     - dequeue request, ``core_clk``, ``core_rst_n``
-     - 4
-   * - east, just south of the notch
-     - dequeue result
-     - 31
+   * - notch, west-facing inner edge
+     - dequeue request
+     - 2
+   * - notch, south-facing inner edge
+     - ``core_clk``, ``core_rst_n``, dequeue result
+     - 33
    * - south
      - AHB-Lite, ``fabric_clk``, ``fabric_rst_n``
      - 88
@@ -849,12 +867,19 @@ Pins
      - scan and test
      - 36
 
-The plan put the dequeue pins and the core clock and reset on the notch's
-inner edges, within 40 um of the inner corner. A trial detailed route with
-these 35 pins there gave 70 router markers, because the router treats the
-notch as an obstruction. These pins therefore stand on the outer edges
-beside the notch, 68 to 95 um from the inner corner on the recalibrated
-outline, and miss the 40 um target (see Open items). Signals use M1 to M7.
+The dequeue pins face the port's dequeue controller in the notch, 3 to
+34 um from the inner corner. Each is 0.192 um long on its layer's track, M4
+on the west-facing edge and M5 on the south-facing one, and lies wholly
+inside the die. Signals use M1 to M7.
+
+The router's own count marks each of these 35 pins twice, an end-of-line
+spacing and a zero-area short against the notch, where no metal exists
+(run r10). The sign-off's routing check, which runs the router's checker
+afresh, and its DRC find nothing there, and the kit's deck on the notch
+region marks no pin. Pins laid along the edges instead have no access
+point, since the notch's edges are off their layer's track grid. The
+markers stand in the pending list as the tool's, and the flow fails on any
+other router marker.
 
 
 Power grid and IR drop
@@ -877,11 +902,15 @@ Power grid and IR drop
   to V8 at each M9 crossing. A stack straight from a 0.096 um bar to M9 can
   hold only one V5 cut, because its M6 landing can be no taller than the
   bar, and such stacks left the level-1 macros 31 mV down (run r07).
+- The level-1 macros are 6.08 um wide, so at 2.88 um each had one M5 strap
+  of each net, and they were the worst points of the block at 9.1 mV on VSS
+  (run r10). Their mesh takes M5 straps at 1.44 um, and the worst drop fell
+  to 6.5 mV (run r11).
 - The sign-off charges each register file its Liberty's clock energy
   (1.345 pJ an edge on each of two clock pins, about 6 mW at 1.1 GHz) and
   the specified 2.0 mW on top, about 8 mW a macro and 355 mW for the 44.
-  At that charge the routed layout drops 8.2 mV on VDD and 8.5 mV on VSS
-  (run r08). At 2.0 mW a macro the level-1 drop would be about 2 mV.
+  At that charge the routed layout drops 5.9 mV on VDD and 6.5 mV on VSS
+  (run r12). At 2.0 mW a macro the level-1 drop would be about 2 mV.
 - The static drop limit is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
 - In a hierarchy the limit is shared between the levels, since their drops
@@ -1082,7 +1111,13 @@ Our own scripts cover what the sign-off command does not measure:
   the SLVT share (``make handoff-report``)
 - a floorplan check of the placed design against utilization over the L,
   keep-outs, channels, tap reach, pin sides, macro orientation and spacing,
-  supply layers, scan chains and routing layers (``make check-floorplan``)
+  supply layers, scan chains and routing layers (``make check-floorplan``),
+  and of the routed design, whose utilization must lie within 62 +/- 0.5%
+  (``make check-floorplan-routed``)
+- a sort of the router's own markers into those against the notch and the
+  rest, which fails on any of the rest (``make router-markers``)
+- the worst setup slack of each critical loop, read from the whole
+  sign-off run's own table (``make loop-slack``)
 - the flow's static drop estimate with the macros charged as the sign-off
   charges them (``make power-grid``)
 
@@ -1120,8 +1155,10 @@ flat run is needed.
 Open items
 ==========
 
-- The dequeue pins, ``core_clk`` and ``core_rst_n`` stand beside the notch
-  instead of on its inner edges and miss the 40 um target (section
-  Floorplan, Pins).
-- Global routing ends with 1 track of overflow, although detailed routing
-  is clean (run r08).
+- The router's own count marks each of the 35 pins on the notch's inner
+  edges against the notch (section Floorplan, Pins). The sign-off's routing
+  and DRC checks pass at those pins.
+- Global routing ends with 6 tracks of overflow, one track on each of six
+  gcell edges in the strip between the north band and the level-1 and
+  level-2 columns, although detailed routing leaves no other marker
+  (run r12).

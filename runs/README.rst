@@ -109,6 +109,37 @@ stands beside this table.
      - 0
      - 60.8% routed
      - `r09_signoff_pass.rst`_
+   * - r10
+     - 3d850b8
+     - whole sign-off run, FAIL (goals: drop 1.30% over the block's 1.3%)
+     - +23.4 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 5
+     - 70 router markers, all against the notch; sign-off routing and DRC
+       pass
+     - 62.0% routed, 534 rows
+     - `r10_outline_and_notch_pins.rst`_
+   * - r11
+     - 3d850b8 with the level-1 macro grid
+     - final, sign-off power, ir and slack
+     - +16.0 (sign-off)
+     - 0
+     - +12.2 (sign-off)
+     - 5
+     - 70, all against the notch
+     - 62.2% routed
+     - `r12_grid_and_scan_enable.rst`_
+   * - r12
+     - 20ea99f
+     - whole sign-off run, then again with ``--record``
+     - +23.8 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 6
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.1% routed
+     - `r12_grid_and_scan_enable.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -119,3 +150,5 @@ stands beside this table.
 .. _r07_first_signoff.rst: r07_first_signoff.rst
 .. _r08_macro_grid.rst: r08_macro_grid.rst
 .. _r09_signoff_pass.rst: r09_signoff_pass.rst
+.. _r10_outline_and_notch_pins.rst: r10_outline_and_notch_pins.rst
+.. _r12_grid_and_scan_enable.rst: r12_grid_and_scan_enable.rst
