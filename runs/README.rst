@@ -140,6 +140,16 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.1% routed
      - `r12_grid_and_scan_enable.rst`_
+   * - r13
+     - f991523
+     - ``make signoff`` from a clean checkout, SIGNOFF PASS (release 1.0)
+     - +23.8 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 6
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.1% routed
+     - `r13_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -152,3 +162,4 @@ stands beside this table.
 .. _r09_signoff_pass.rst: r09_signoff_pass.rst
 .. _r10_outline_and_notch_pins.rst: r10_outline_and_notch_pins.rst
 .. _r12_grid_and_scan_enable.rst: r12_grid_and_scan_enable.rst
+.. _r13_release_signoff.rst: r13_release_signoff.rst
