@@ -150,6 +150,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.1% routed
      - `r13_release_signoff.rst`_
+   * - r14
+     - 44f19a6 (v1.0)
+     - ``make signoff`` from a clean checkout of the tag, SIGNOFF PASS with
+       the lock
+     - +23.8 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 6
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.1% routed
+     - `r13_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst

@@ -115,9 +115,10 @@ follow the geometry, and the attempt was dropped.
 **c. The open router.** The layout tool's router was not seen to fail at
 this step: its route passes the sign-off's checks, and only its own count
 differs. We still routed the design with the open router (OpenROAD's global
-and detailed routers, four threads) from the clock-tree database of r12,
-to see whether its own count marks the notch pins. That run is described
-in `r12_grid_and_scan_enable.rst`_.
+and detailed routers, four threads) from the clock-tree database of r12.
+Its own count gave no marker at all, the notch pins included, and the
+sign-off's routing check found no marker on its route either (record
+`r12_grid_and_scan_enable.rst`_).
 
 The layout keeps the pins on the notch's inner edges. The router's 70
 markers stand in ``signoff/pending`` under a row whose reason starts with

@@ -109,5 +109,25 @@ The open router
 ---------------
 
 The third attempt at the notch pins (record r10) routed r12's clock-tree
-database with the open router, OpenROAD's global and detailed routers on
-four threads, outside the flow. Its result is given below.
+database (its DEF) again with the open router, OpenROAD's global and
+detailed routers on four threads, outside the flow and with no repair
+after routing. Detailed routing took 43 minutes and converged::
+
+    [INFO DRT-0199]   Number of violations = 29092.    (first pass)
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0198] Complete detail routing.
+
+Its own count leaves no marker at the 35 pins on the notch's inner edges,
+where the layout tool's router leaves two at each. The sign-off's routing
+check on that route (``--only routing``) found no marker either, but one
+open at a macro pin far from the notch::
+
+    fail opens: 1 of 33121 signal nets open: net2064 (u_rank.u_table.g_bank[8].u_ram.g_128x64.u_macro/wdata_in[30] on M4 at 60.296 87.372 um does not reach rebuffer2064/Y)
+
+So the notch pins route clean under both routers, and the 70 markers are
+the layout tool's own count. The layout tool's route, which also passes
+the sign-off's checks and carries the post-route repair, stays the block's
+layout. Earlier tries to reroute only the 35 nets on r10's routed
+database with the open router stopped without routing (DRT-1231, pins
+without an access point, when every net kept its guides; no guides at all
+after an incremental start).

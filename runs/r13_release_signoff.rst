@@ -126,3 +126,19 @@ the level-2 refilled sort, whose proof did not end within the check's time
 limit in this run, and the inverted clock pin at the core access's
 read-data clock gate, both explained in the specification's Verification
 section.
+
+Again on the tagged commit (r14)
+--------------------------------
+
+``make signoff`` ran once more on a fresh clone of the tag ``v1.0``
+(commit 44f19a6, which adds only this record's first part and the README's
+release section to f991523), this time beside the lock, with ``build/``
+empty. It ended with exit status 0 after 8 minutes 45 seconds::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    figures: bench_ops_per_kcycle=1000 bench_extract_latency_cycles=4 bench_cycles=25740 synth_cells=24860 die_area_um2=31182 core_area_um2=30408 cell_area_um2=4337 wire_length_um=3.3604e+05 power_mw=374.93 period_ns=0.909 setup_slack_ns=0.023804 hold_slack_ns=0.012071 timed_endpoints=25021 exceptions=18 excepted_endpoints=252 max_delays_ns=0.9
+    SIGNOFF PASS batik_pifo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its final DEF equals r12's and r13's, its figures equal r13's, and every one
+of our own scripts passed as in r13.
+
