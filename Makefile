@@ -92,8 +92,9 @@ route-checks: final
 	$(MAKE) --no-print-directory router-markers
 
 # The router's own count marks every pin on the notch's edges against the
-# notch (signoff/pending). Any other marker fails, and the script must first
-# be seen to catch one added to the report.
+# notch. Those markers must stand in signoff/pending, and the row must go
+# once they do. Any other marker fails, and the script must first be seen
+# to catch one added to the report and the row left out.
 .PHONY: router-markers
 
 router-markers: final
@@ -101,7 +102,11 @@ router-markers: final
 	! $(PYTHON) scripts/router_markers.py $(FLOW_WORK)/marker_off_notch.rpt $(FLOW_RESULTS)/final.def \
 		> $(FLOW_WORK)/marker_off_notch.log
 	grep '^OTHER Short M4 net:enq_valid' $(FLOW_WORK)/marker_off_notch.log
-	$(PYTHON) scripts/router_markers.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_RESULTS)/final.def
+	! $(PYTHON) scripts/router_markers.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_RESULTS)/final.def \
+		--pending /dev/null > $(FLOW_WORK)/marker_unlisted.log
+	grep '^FAIL pending: .* markers against the notch and no router.notch_markers row' $(FLOW_WORK)/marker_unlisted.log
+	$(PYTHON) scripts/router_markers.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_RESULTS)/final.def \
+		--pending signoff/pending
 
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off

@@ -1115,7 +1115,9 @@ Our own scripts cover what the sign-off command does not measure:
   and of the routed design, whose utilization must lie within 62 +/- 0.5%
   (``make check-floorplan-routed``)
 - a sort of the router's own markers into those against the notch and the
-  rest, which fails on any of the rest (``make router-markers``)
+  rest, which fails on any of the rest, on markers against the notch that
+  the pending list does not carry, and on a pending row with none left
+  (``make router-markers``)
 - the worst setup slack of each critical loop, read from the whole
   sign-off run's own table (``make loop-slack``)
 - the flow's static drop estimate with the macros charged as the sign-off

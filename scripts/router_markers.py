@@ -9,6 +9,9 @@ import sys
 # unnamed obstruction and its box lies on a notch edge, within this distance.
 EDGE_TOLERANCE = 0.005
 
+# The pending list's row for the markers against the notch.
+PENDING_KEY = "router.notch_markers"
+
 MARKER = re.compile(
     r"violation type: (?P<rule>\S+)\s*\n"
     r"\s*srcs:(?P<sources>[^\n]*)\n"
@@ -54,6 +57,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("report", help="the router's marker report")
     parser.add_argument("def_file", help="the routed DEF, for the die's outline")
+    parser.add_argument("--pending", help="the pending list, whose row PENDING_KEY must stand exactly while "
+                        "markers against the notch remain")
     args = parser.parse_args()
 
     try:
@@ -77,8 +82,22 @@ def main():
     for marker in other[:20]:
         print(f"OTHER {marker['rule']} {marker['layer']} {marker['sources'].strip()} "
               f"({marker['x1']}, {marker['y1']}) - ({marker['x2']}, {marker['y2']})")
-    print("ROUTER MARKERS " + ("PASS" if not other else "FAIL"))
-    return 1 if other else 0
+    failed = bool(other)
+    if args.pending:
+        try:
+            with open(args.pending) as handle:
+                listed = any(line.split()[:1] == [PENDING_KEY] for line in handle)
+        except OSError as error:
+            print(f"FAIL inputs: {error}")
+            return 1
+        if notch and not listed:
+            print(f"FAIL pending: {len(notch)} markers against the notch and no {PENDING_KEY} row in {args.pending}")
+            failed = True
+        elif listed and not notch:
+            print(f"FAIL pending: no marker against the notch, so the {PENDING_KEY} row must go")
+            failed = True
+    print("ROUTER MARKERS " + ("FAIL" if failed else "PASS"))
+    return 1 if failed else 0
 
 
 if __name__ == "__main__":
