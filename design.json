@@ -52,6 +52,7 @@
     "top": "batik_pifo_tb",
     "files": [
       "tb/models/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/ICGx5_ASAP7_75t_R.sv",
       "tb/models/fakeregfile_32x46.sv",
       "tb/models/fakeregfile_64x64.sv",
       "tb/models/fakeregfile_128x64.sv",

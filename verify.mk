@@ -36,7 +36,7 @@ $(SIM_NETLIST): $(LAYOUT_NETLIST)
 # SIMULATION MODELS
 CELL_MODELS  = $(sort $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v)) $(KIT)/verilog/stdcell/empty.v
 MACRO_MODELS = $(MACROS:%=tb/models/%.sv)
-RTL_MODELS   = tb/models/ICGx1_ASAP7_75t_R.sv $(MACRO_MODELS)
+RTL_MODELS   = tb/models/ICGx1_ASAP7_75t_R.sv tb/cells/ICGx5_ASAP7_75t_R.sv $(MACRO_MODELS)
 
 # $(call file_list,FILE,SOURCES)
 file_list = printf '%s\n' $(2) > $(1)

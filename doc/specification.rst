@@ -491,30 +491,40 @@ A free read cycle is one in which the table's read port carries no enqueue
 read and no weight access waits. In each, the scrub reads one word row (the
 same word in all 16 banks, 32 flows). In the next cycle it compares every
 half with V, and in the cycle after it writes V from registers into the
-Flast of every half whose tag was not live (d of 2^16 or more). The write is
-dropped when that row is written at the edge after the read or when a
-write-back takes the port, and the row is read again at the next free read
-cycle, so the scrub never writes over a newer tag. It walks words 0 to 127
-and wraps, so a pass visits every flow once in 128 free read cycles at best.
+Flast of every half whose tag is far behind, that is 2^16 to 3 x 2^16 behind
+V (b = V - Flast, so d = 2^18 - b lies between 2^16 and 3 x 2^16). Only the
+banks that hold such a half are written. The write is dropped when that row
+is written at the edge after the read or when a write-back takes the port,
+and the row is read again at the next free read cycle, so the scrub never
+writes over a newer tag. It walks words 0 to 127 and wraps, so a pass visits
+every flow once in 128 free read cycles at best.
+
+A tag less than 2^16 behind V already reads as not live, so the scrub leaves
+it. Rewriting it would change no result and would clock a table bank's write
+port in nearly every scrub commit on a busy port, since every idle flow's
+tag falls behind V as soon as V moves.
 
 Scrub writes need no forwarding. An enqueue in flight that read a tag that was
 not live computes F = V + inc, which is what it would compute from the
 scrubbed tag.
 
-After a visit, every tag of the row is live or equal to V. If V then moves on
-by A before the next visit, an unwritten tag lies at most A behind V and reads
-as ``d = 2^18 - A``. That is stale, as it should be, for every A up to
-2^18 - 2^16 = 3 x 2^16 = 196,608. A tag is read correctly as long as V
-advances less than 196,608 between two visits of its row.
+After a visit, every tag of the row is live, equal to V, or less than 2^16
+behind V. If V then moves on by A before the next visit, a tag that was b0
+behind lies ``b0 + A`` behind V and reads as ``d = 2^18 - b0 - A``. That is
+stale, as it should be, while ``b0 + A <= 3 x 2^16``. A tag written at the
+visit has b0 = 0 and a live one becomes stale only once V passes it, so the
+binding case is an unwritten tag with b0 up to 2^16 - 1, and every tag is
+read correctly as long as V advances less than 2^17 = 131,072 between two
+visits of its row.
 
 At the default weights (winv / 2^SHIFT = 1) V advances about as fast as the
 bytes served, about 45 a core cycle at the 400GbE line rate. A pass takes
 about 256 cycles at the full operation rate, since about every other cycle
-carries an enqueue read then, so V moves about 11,600 in a pass, far inside
-the bound. A weight scale winv / 2^SHIFT above about 16 on a single
+carries an enqueue read then, so V moves about 11,600 in a pass, 11 times
+inside the bound. A weight scale winv / 2^SHIFT above about 11 on a single
 backlogged flow can exceed it, with the bounded harm below.
 
-When a tag is misread it appears ``d = 2^18 - A`` ahead of V, with
+When a tag is misread it appears ``d = 2^18 - b0 - A`` ahead of V, with
 ``0 < d < 2^16``, and F = V + d + inc. The harm is bounded:
 
 - If d + inc < 2^16 the request is admitted inside the window, so the span

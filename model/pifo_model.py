@@ -57,10 +57,14 @@ class RankUnit:
         if serial_difference(rank, self.vtime) >= 0:
             self.vtime = rank
 
+    def tag_far(self, flow):
+        behind = (self.vtime - self.flast[flow]) & RANK_MASK
+        return WINDOW <= behind <= 3 * WINDOW
+
     def scrub(self):
-        # Raise every tag that is not live to V.
+        # Raise every tag 2^16 to 3 x 2^16 behind V to V.
         for flow in range(FLOWS):
-            if not self.tag_live(flow):
+            if self.tag_far(flow):
                 self.flast[flow] = self.vtime
 
 

@@ -123,6 +123,7 @@ module batik_pifo (
   pifo_rank_unit u_rank (
     .clk              (core_clk),
     .rst              (core_rst),
+    .scan_en          (scan_en),
     .in_valid         (enqueue_valid),
     .in_ready         (enqueue_ready),
     .in_flow          (enqueue_flow),

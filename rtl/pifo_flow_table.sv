@@ -1,6 +1,7 @@
 // Flow table: sixteen 128 x 64 banks, two flows a word, shared word addresses.
 module pifo_flow_table (
   input  logic              clk,
+  input  logic              scan_en,
   input  logic [15:0]       read_enable,
   input  logic [6:0]        read_word,
   output logic [15:0][63:0] read_data,
@@ -11,11 +12,34 @@ module pifo_flow_table (
 );
 
   for (genvar b = 0; b < 16; b++) begin : g_bank
+    logic read_clk;
+    logic write_clk;
+
+    // One gate a macro and port
+    pifo_clock_gate #(
+      .DRIVE (5)
+    ) u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    pifo_clock_gate #(
+      .DRIVE (5)
+    ) u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable[b]),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
     pifo_sram #(
       .DEPTH (128),
       .WIDTH (64)
     ) u_ram (
-      .clk           (clk),
+      .read_clk      (read_clk),
+      .write_clk     (write_clk),
       .read_enable   (read_enable[b]),
       .read_address  (read_word),
       .read_data     (read_data[b]),

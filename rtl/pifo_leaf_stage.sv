@@ -10,6 +10,7 @@ module pifo_leaf_stage #(
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    scan_en,
 
   input  logic                    parent_read,
   input  logic [ADDRESS_BITS-1:0] parent_read_address,
@@ -112,16 +113,38 @@ module pifo_leaf_stage #(
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic read_enable;
     logic write_enable;
+    logic read_clk;
+    logic write_clk;
 
     assign read_enable  = parent_read & (read_bank == BANK_BITS'(b));
     assign write_enable = result_valid & (write_bank == BANK_BITS'(b));
+
+    // One gate a bank and port, each driving the clock pins of the bank's macros
+    pifo_clock_gate #(
+      .DRIVE (5)
+    ) u_read_gate (
+      .clk         (clk),
+      .enable      (read_enable),
+      .test_enable (scan_en),
+      .gated_clk   (read_clk)
+    );
+
+    pifo_clock_gate #(
+      .DRIVE (5)
+    ) u_write_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
 
     for (genvar i = 0; i < BANK_MACROS; i++) begin : g_ram
       pifo_sram #(
         .DEPTH (MACRO_DEPTH),
         .WIDTH (MACRO_WIDTH)
       ) u_ram (
-        .clk           (clk),
+        .read_clk      (read_clk),
+        .write_clk     (write_clk),
         .read_enable   (read_enable),
         .read_address  (read_address),
         .read_data     (bank_word[b][i*MACRO_WIDTH +: MACRO_WIDTH]),

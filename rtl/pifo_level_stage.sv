@@ -138,12 +138,15 @@ module pifo_level_stage #(
   assign read_address  = MACRO_ADDRESS_BITS'(parent_read_address);
   assign write_address = MACRO_ADDRESS_BITS'(refilled_address);
 
+  // No clock gates here. A busy port reads and writes a node of this level in
+  // every cycle, so gates would save nothing and sit in the node update loop.
   for (genvar i = 0; i < MACROS; i++) begin : g_ram
     pifo_sram #(
       .DEPTH (MACRO_DEPTH),
       .WIDTH (MACRO_WIDTH)
     ) u_ram (
-      .clk           (clk),
+      .read_clk      (clk),
+      .write_clk     (clk),
       .read_enable   (parent_read),
       .read_address  (read_address),
       .read_data     (read_word[i*MACRO_WIDTH +: MACRO_WIDTH]),

@@ -2,6 +2,7 @@
 module pifo_rank_unit (
   input  logic                              clk,
   input  logic                              rst,
+  input  logic                              scan_en,
   input  logic                              in_valid,
   output logic                              in_ready,
   input  logic [pifo_pkg::FLOW_BITS-1:0]    in_flow,
@@ -34,6 +35,7 @@ module pifo_rank_unit (
   localparam int WORD_BITS = 7;
   localparam int INCREMENT_BITS = 16;
   localparam logic [RANK_BITS-1:0] WINDOW = RANK_BITS'(1 << INCREMENT_BITS);
+  localparam logic [RANK_BITS-1:0] FAR_LIMIT = RANK_BITS'(3 << INCREMENT_BITS);
   localparam logic [WINV_BITS-1:0] WINV_START = WINV_BITS'(WINV_RESET);
 
   // A tag is live while it lies 0 .. 2^16 - 1 ahead of V.
@@ -41,6 +43,13 @@ module pifo_rank_unit (
     logic [RANK_BITS-1:0] ahead;
     ahead = tag - now;
     return ahead < WINDOW;
+  endfunction
+
+  // A tag is far behind while it lies 2^16 .. 3 x 2^16 behind V.
+  function automatic logic tag_far(input logic [RANK_BITS-1:0] tag, input logic [RANK_BITS-1:0] now);
+    logic [RANK_BITS-1:0] behind;
+    behind = now - tag;
+    return behind >= WINDOW && behind <= FAR_LIMIT;
   endfunction
 
   // Flow layout: bank = flow[3:0], half = flow[4], word = flow[11:5]
@@ -132,7 +141,7 @@ module pifo_rank_unit (
   logic [WORD_BITS-1:0]      scrub_row_moved;
   logic                      scrub_read;
   logic                      scrub_commit;
-  logic [15:0][1:0]          scrub_stale;
+  logic [15:0][1:0]          scrub_far;
   logic                      sweep_next;
   logic [15:0]               next_enable;
   logic [WORD_BITS-1:0]      sweep_row_next;
@@ -479,9 +488,11 @@ module pifo_rank_unit (
   // A row of all banks is read in a free cycle, compared with V in the next and
   // written from registers in the one after. The write is dropped when that row
   // is written in between or the write port is taken, and the row is read again.
+  // Only far tags are rewritten. A tag less than 2^16 behind V already reads as
+  // not live, and rewriting it would clock a bank's write port for nothing.
   for (genvar b = 0; b < 16; b++) begin : g_scrub
     for (genvar h = 0; h < 2; h++) begin : g_half
-      assign scrub_stale[b][h] = ~tag_live(read_data[b][32 * h +: RANK_BITS], scrub_vtime);
+      assign scrub_far[b][h] = tag_far(read_data[b][32 * h +: RANK_BITS], scrub_vtime);
     end
   end
 
@@ -534,7 +545,7 @@ module pifo_rank_unit (
       write_flast_enable[m2_flow[3:0]][m2_flow[4]] <= 1'b1;
     end else if (scrub_commit) begin
       write_word <= scrub_row_q;
-      write_flast_enable <= scrub_stale;
+      write_flast_enable <= scrub_far;
       for (int h = 0; h < 2; h++) begin
         write_flast[h] <= scrub_vtime;
       end
@@ -548,7 +559,7 @@ module pifo_rank_unit (
     for (int b = 0; b < 16; b++) begin
       next_enable[b] = sweep_next
                      | (finish_write & (m2_flow[3:0] == 4'(b)))
-                     | (scrub_commit & (|scrub_stale[b]))
+                     | (scrub_commit & (|scrub_far[b]))
                      | (weight_write_go & (weight_target[3:0] == 4'(b)));
     end
   end
@@ -583,6 +594,7 @@ module pifo_rank_unit (
   // FLOW TABLE
   pifo_flow_table u_table (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .read_word    (read_word),
     .read_data    (read_data),

@@ -4,7 +4,8 @@ module pifo_sram #(
   parameter int WIDTH = 64,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
-  input  logic                    clk,
+  input  logic                    read_clk,
+  input  logic                    write_clk,
   input  logic                    read_enable,
   input  logic [ADDRESS_BITS-1:0] read_address,
   output logic [WIDTH-1:0]        read_data,
@@ -14,11 +15,11 @@ module pifo_sram #(
   input  logic [WIDTH-1:0]        write_mask
 );
 
-  // Both ports run on the core clock, so the two clock pins share one net.
+  // Each port has its own clock pin, so that either can be gated alone.
   if (DEPTH == 32 && WIDTH == 46) begin : g_32x46
     fakeregfile_32x46 u_macro (
-      .rclk      (clk),
-      .wclk      (clk),
+      .rclk      (read_clk),
+      .wclk      (write_clk),
       .ren_in    (read_enable),
       .raddr_in  (read_address),
       .rdata_out (read_data),
@@ -29,8 +30,8 @@ module pifo_sram #(
     );
   end else if (DEPTH == 64 && WIDTH == 64) begin : g_64x64
     fakeregfile_64x64 u_macro (
-      .rclk      (clk),
-      .wclk      (clk),
+      .rclk      (read_clk),
+      .wclk      (write_clk),
       .ren_in    (read_enable),
       .raddr_in  (read_address),
       .rdata_out (read_data),
@@ -41,8 +42,8 @@ module pifo_sram #(
     );
   end else if (DEPTH == 128 && WIDTH == 64) begin : g_128x64
     fakeregfile_128x64 u_macro (
-      .rclk      (clk),
-      .wclk      (clk),
+      .rclk      (read_clk),
+      .wclk      (write_clk),
       .ren_in    (read_enable),
       .raddr_in  (read_address),
       .rdata_out (read_data),

@@ -19,10 +19,6 @@ module pifo_tree (
   localparam int LEVEL2_ADDRESS_BITS = 6;
   localparam int LEVEL3_ADDRESS_BITS = 9;
 
-  // No clock gates in the tree
-  logic scan_unused;
-  assign scan_unused = scan_en;
-
   // REFILL SELECT
   logic [LEVELS-1:0]                 candidate_valid;
   logic [LEVELS-1:0][ENTRY_BITS-1:0] candidate_entry;
@@ -190,6 +186,7 @@ module pifo_tree (
   ) u_level3 (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .parent_read         (level3_read),
     .parent_read_address (level3_read_address),
     .parent_valid        (level3_valid),

@@ -75,6 +75,7 @@ module pifo_rank_unit_tb;
   pifo_rank_unit u_rank (
     .clk              (clk),
     .rst              (rst),
+    .scan_en          (1'b0),
     .in_valid         (port_valid),
     .in_ready         (port_ready),
     .in_flow          (port_flow),
