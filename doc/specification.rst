@@ -191,8 +191,9 @@ a synchronizer. The four reset-synchronizer flops and the register block's
 hold record, which have an asynchronous reset, stay out of the chains, and so
 do the SRAMs.
 
-There are six clock gates, each a ``pifo_clock_gate`` (ICGx1) with its test
-enable on ``scan_en``, so every gated clock runs during shift:
+Every clock gate is a ``pifo_clock_gate`` with its test enable on
+``scan_en``, so every gated clock runs during shift. Six ICGx1 gates serve
+registers:
 
 - the dequeue result register
 - the AHB read data
@@ -201,7 +202,58 @@ enable on ``scan_en``, so every gated clock runs during shift:
 - the core's copy of the payload
 - the core's read data
 
-The tree has no clock gates.
+Forty ICGx5 gates serve register-file clock pins (section Register-file
+clock gating). Levels 1 and 2 and the root have no clock gates.
+
+Register-file clock gating
+--------------------------
+
+The register files' Liberty charges 1.345 pJ for each rising edge on each of
+the two clock pins, whatever the enables are, which is 2.96 mW a pin at
+1.1 GHz. Ungated, the 44 macros drew about 260 mW of the block's 375 mW on
+the sustained workload (release 1.0). An operation reads and writes one node
+a level, which is every level-1 and level-2 macro but one level-3 bank (4 of
+16 macros) and, for an enqueue, one flow-table bank. We gate the clocks of
+the macros that can sit idle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Gates
+     - Enable
+     - Load
+   * - level 3, 4 banks of 4
+     - one a bank and port (8)
+     - the parent's read valid with the bank decode, the write register's
+       valid with the bank decode
+     - four clock pins in four pairs, through a branch of the tree
+   * - flow table, 16
+     - one a macro and port (32)
+     - the table's read enable, the registered write enable
+     - one clock pin
+   * - levels 1 and 2
+     - none
+     - high in every cycle of a busy port
+     -
+
+Every enable comes from flops through at most a bank decode and an address
+compare. A gate that drives one 25 fF pin alone is the x5 cell, since an
+ICGx1 there gives about 357 ps of slew at SS against the macro's limit of
+227 ps, and the tree builder puts no buffer under a single sink. The level-3
+gates are x5 as well.
+
+A gate adds its delay between the tree and the macro pin, about 70 ps for
+an ICGx5 at SS. The tree builder counts the delay behind a gate when it
+balances, so the gate's clock pin is reached early by that much and the
+macro pin matches the registers around it. The clock report of each stage
+gives every gated pin's latency against the launching and capturing
+registers of its worst paths, at SS and FF.
+
+A gated macro keeps its read data when its read port is not clocked, where
+the simulation model returns unknown data after an edge with the read
+enable low. No logic uses read data from a cycle without a read, but the
+testbench can no longer show it if some did (section Verification).
 
 
 Units
@@ -491,15 +543,16 @@ A free read cycle is one in which the table's read port carries no enqueue
 read and no weight access waits. In each, the scrub reads one word row (the
 same word in all 16 banks, 32 flows). In the next cycle it compares every
 half with V, and in the cycle after it writes V from registers into the
-Flast of every half whose tag is far behind, that is 2^16 to 3 x 2^16 behind
-V (b = V - Flast, so d = 2^18 - b lies between 2^16 and 3 x 2^16). Only the
+Flast of every half whose tag is far behind, that is more than 2^16 and at
+most 3 x 2^16 behind V (b = V - Flast, so d = 2^18 - b lies from 2^16 to
+3 x 2^16 - 1, which the top two bits of d tell alone). Only the
 banks that hold such a half are written. The write is dropped when that row
 is written at the edge after the read or when a write-back takes the port,
 and the row is read again at the next free read cycle, so the scrub never
 writes over a newer tag. It walks words 0 to 127 and wraps, so a pass visits
 every flow once in 128 free read cycles at best.
 
-A tag less than 2^16 behind V already reads as not live, so the scrub leaves
+A tag at most 2^16 behind V already reads as not live, so the scrub leaves
 it. Rewriting it would change no result and would clock a table bank's write
 port in nearly every scrub commit on a busy port, since every idle flow's
 tag falls behind V as soon as V moves.
@@ -508,14 +561,14 @@ Scrub writes need no forwarding. An enqueue in flight that read a tag that was
 not live computes F = V + inc, which is what it would compute from the
 scrubbed tag.
 
-After a visit, every tag of the row is live, equal to V, or less than 2^16
+After a visit, every tag of the row is live, equal to V, or at most 2^16
 behind V. If V then moves on by A before the next visit, a tag that was b0
 behind lies ``b0 + A`` behind V and reads as ``d = 2^18 - b0 - A``. That is
 stale, as it should be, while ``b0 + A <= 3 x 2^16``. A tag written at the
 visit has b0 = 0 and a live one becomes stale only once V passes it, so the
-binding case is an unwritten tag with b0 up to 2^16 - 1, and every tag is
-read correctly as long as V advances less than 2^17 = 131,072 between two
-visits of its row.
+binding case is an unwritten tag with b0 up to 2^16, and every tag is read
+correctly as long as V advances at most 2^17 = 131,072 between two visits of
+its row.
 
 At the default weights (winv / 2^SHIFT = 1) V advances about as fast as the
 bytes served, about 45 a core cycle at the 400GbE line rate. A pass takes
@@ -1094,6 +1147,37 @@ and checks at every edge in core reset that the ready outputs and
    * - ``+test=reset_release``
      - an address phase during the synchronizer's hold, answered ERROR
 
+A directed bench of the same top, ``batik_pifo_scrub_tb``, drives V past
+2^16 and 2^17 between two scrub visits of a row, with one probe pair in each
+of the 128 table rows (both halves of bank ``row % 16``) and V moved by a
+helper flow of winv 16,383 at SHIFT 0, up to 65,535 an extract:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus
+     - Outcome required
+   * - ``+test=unwritten``
+     - tags left 65,532 behind V over four slow steps, then V moves 131,070
+       within 6 cycles
+     - every probe ranked V + inc
+   * - ``+test=rewritten``
+     - V moves 81,918 and waits out the scrub's passes, then moves 147,453
+       within 12 cycles
+     - every probe ranked V + inc
+   * - ``+test=misread``
+     - tags left 65,532 behind V, then V moves 196,605 within 12 cycles
+     - each probe either V + inc (its row was visited during the move) or
+       the misread Flast + inc, at least one misread, no more rows read as
+       stale than the scrub can visit in the move, a long flow held by the
+       window and released, every entry out once
+
+Every run also checks a keeper flow's exact rank, the helper's ranks,
+OCCUPANCY and VIRTUAL_TIME at the end, and the drain time. It is listed as
+an extra bench in the sign-off configuration, so the sign-off's coverage and
+mutants checks run it, and ``make scrub-bench`` runs it on the RTL.
+
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
 modes, layout, the power grid and IR drop. CI runs on every landing:
@@ -1128,6 +1212,8 @@ Our own scripts cover what the sign-off command does not measure:
   rest, which fails on any of the rest, on markers against the notch that
   the pending list does not carry, and on a pending row with none left
   (``make router-markers``)
+- the directed scrub bench on the RTL, whose misread run must first fail on
+  a copy with the scrub rule of release 1.0 (``make scrub-bench``)
 - the worst setup slack of each critical loop, read from the whole
   sign-off run's own table (``make loop-slack``)
 - the flow's static drop estimate with the macros charged as the sign-off
@@ -1159,6 +1245,21 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   check (setup) when it does not.
 - The four-state netlist check drives idle inputs only.
 - The scan simulation checks shift, not capture.
+- A gated register file keeps its read data when its read port is not
+  clocked, where the simulation model returns unknown data after an edge
+  with the read enable low. A use of read data from a cycle without a read
+  therefore shows in no testbench run. None exists in the RTL: level 3 takes
+  only the bank it read in the cycle before, and the rank unit only the
+  banks of an enqueue read, a weight read or a scrub read.
+- The scrub bench leaves tags 65,532 behind V, not at the bounds of 2^16
+  and 3 x 2^16 themselves, so a scrub compare off by one at a bound passes
+  it. Which rows are rewritten during the misread run's move depends on the
+  scrub pointer and the round-trip time, and every tag starts from the
+  reset sweep's 0 rather than from a write-back. Only the misread run tells
+  the release 1.0 rule from the present one.
+- An enable held high on a register-file gate costs power and changes no
+  output, so no simulation can show it. The sign-off's power figure on the
+  workload shows it, by group (``scripts/power_groups.py``).
 
 The block is one level, so its own timing is the flat timing and no separate
 flat run is needed.

@@ -59,10 +59,10 @@ class RankUnit:
 
     def tag_far(self, flow):
         behind = (self.vtime - self.flast[flow]) & RANK_MASK
-        return WINDOW <= behind <= 3 * WINDOW
+        return WINDOW < behind <= 3 * WINDOW
 
     def scrub(self):
-        # Raise every tag 2^16 to 3 x 2^16 behind V to V.
+        # Raise every tag more than 2^16 and at most 3 x 2^16 behind V to V.
         for flow in range(FLOWS):
             if self.tag_far(flow):
                 self.flast[flow] = self.vtime

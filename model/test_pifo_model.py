@@ -126,27 +126,27 @@ class RankUnitTest(unittest.TestCase):
     def test_scrub_raises_far_tags(self):
         unit = RankUnit()
         unit.vtime = 200000
-        unit.flast[1] = 200000 - 65536
-        unit.flast[2] = 200000 - 65535
+        unit.flast[1] = 200000 - 65537
+        unit.flast[2] = 200000 - 65536
         unit.flast[3] = 200000 + 1000
         unit.flast[4] = 200000 - 3 * 65536
         unit.flast[5] = 200000 - 3 * 65536 - 1
         unit.scrub()
         self.assertEqual(unit.flast[1], 200000)
-        self.assertEqual(unit.flast[2], 200000 - 65535)
+        self.assertEqual(unit.flast[2], 200000 - 65536)
         self.assertEqual(unit.flast[3], 200000 + 1000)
         self.assertEqual(unit.flast[4], 200000)
         self.assertEqual(unit.flast[5], 200000 - 3 * 65536 - 1)
 
     def test_scrub_bound(self):
-        # A tag left just under 2^16 behind V stays stale while V moves less
-        # than 2^17 before the next visit, and reads as live beyond that.
-        for move, live in ((131071, False), (131073, False), (131074, True)):
+        # A tag left 2^16 behind V stays stale while V moves at most 2^17
+        # before the next visit, and reads as live beyond that.
+        for move, live in ((131071, False), (131072, False), (131073, True)):
             unit = RankUnit()
             unit.vtime = 100000
-            unit.flast[7] = 100000 - 65535
+            unit.flast[7] = 100000 - 65536
             unit.scrub()
-            self.assertEqual(unit.flast[7], 100000 - 65535)
+            self.assertEqual(unit.flast[7], 100000 - 65536)
             unit.vtime = (100000 + move) & RANK_MASK
             self.assertEqual(unit.tag_live(7), live)
 

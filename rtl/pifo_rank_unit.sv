@@ -35,7 +35,6 @@ module pifo_rank_unit (
   localparam int WORD_BITS = 7;
   localparam int INCREMENT_BITS = 16;
   localparam logic [RANK_BITS-1:0] WINDOW = RANK_BITS'(1 << INCREMENT_BITS);
-  localparam logic [RANK_BITS-1:0] FAR_LIMIT = RANK_BITS'(3 << INCREMENT_BITS);
   localparam logic [WINV_BITS-1:0] WINV_START = WINV_BITS'(WINV_RESET);
 
   // A tag is live while it lies 0 .. 2^16 - 1 ahead of V.
@@ -45,11 +44,12 @@ module pifo_rank_unit (
     return ahead < WINDOW;
   endfunction
 
-  // A tag is far behind while it lies 2^16 .. 3 x 2^16 behind V.
+  // A tag is far behind while it lies more than 2^16 and at most 3 x 2^16
+  // behind V, which is a distance ahead of 2^16 .. 3 x 2^16 - 1.
   function automatic logic tag_far(input logic [RANK_BITS-1:0] tag, input logic [RANK_BITS-1:0] now);
-    logic [RANK_BITS-1:0] behind;
-    behind = now - tag;
-    return behind >= WINDOW && behind <= FAR_LIMIT;
+    logic [RANK_BITS-1:0] ahead;
+    ahead = tag - now;
+    return ahead[RANK_BITS-1] ^ ahead[RANK_BITS-2];
   endfunction
 
   // Flow layout: bank = flow[3:0], half = flow[4], word = flow[11:5]
@@ -488,7 +488,7 @@ module pifo_rank_unit (
   // A row of all banks is read in a free cycle, compared with V in the next and
   // written from registers in the one after. The write is dropped when that row
   // is written in between or the write port is taken, and the row is read again.
-  // Only far tags are rewritten. A tag less than 2^16 behind V already reads as
+  // Only far tags are rewritten. A tag at most 2^16 behind V already reads as
   // not live, and rewriting it would clock a bank's write port for nothing.
   for (genvar b = 0; b < 16; b++) begin : g_scrub
     for (genvar h = 0; h < 2; h++) begin : g_half
