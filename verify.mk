@@ -16,7 +16,7 @@ LAYOUT_DIR     = $(VERIFY_DIR)/layout
 LAYOUT_NETLIST = $(LAYOUT_DIR)/$(TOP).v
 SIM_NETLIST    = $(LAYOUT_DIR)/$(TOP).sim.v
 
-.PHONY: scan-sim xcheck equiv handoff-report
+.PHONY: scan-sim xcheck scrub-bench equiv handoff-report
 
 $(LAYOUT_DIR)/inputs.sha256: $(VERIFY_DEF) $(REGFILE_VIEW) FORCE
 	$(call stamp,$@,$(VERIFY_DEF) scripts/layout_netlist.tcl,$(VERIFY_DEF) $(LAYOUT_LEFS))
@@ -99,6 +99,33 @@ xcheck: $(SIM_NETLIST)
 		|| { tail -20 $(XCHECK_DIR)/netlist.log; exit 1; }
 	@sed -n 's/^\(core\|fabric\|XCHECK\)/netlist: \1/p' $(XCHECK_DIR)/netlist.log
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
+
+# SCRUB BENCH
+# The directed scrub bench runs on the RTL. Its misread run must first fail
+# on a copy whose scrub rewrites every tag that is not live, the rule before
+# release 1.1, which leaves no tag to misread.
+SCRUB_DIR = $(VERIFY_DIR)/scrub
+SCRUB_BENCH = tb/batik_pifo_scrub_tb.sv
+SCRUB_RUNS = unwritten rewritten misread
+SCRUB_FAULT_RTL = rtl/pifo_rank_unit.sv
+SCRUB_RTL = $(patsubst $(SCRUB_FAULT_RTL),$(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL)),$(RTL_FILES))
+SCRUB_PERIOD = +period_ns=$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+scrub-bench:
+	mkdir -p $(SCRUB_DIR)/fault
+	sed -f tests/cases/scrub_old_rule.sed $(SCRUB_FAULT_RTL) > $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL))
+	! cmp -s $(SCRUB_FAULT_RTL) $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL))
+	@$(call file_list,$(SCRUB_DIR)/fault/files.f,$(SCRUB_RTL) $(RTL_MODELS) $(SCRUB_BENCH))
+	! $(call simulate,$(SCRUB_DIR)/fault/files.f,batik_pifo_scrub_tb,$(SCRUB_DIR)/fault/misread.log,+test=misread $(SCRUB_PERIOD))
+	grep '^BENCH FAIL misread' $(SCRUB_DIR)/fault/misread.log
+
+	@$(call file_list,$(SCRUB_DIR)/files.f,$(RTL_FILES) $(RTL_MODELS) $(SCRUB_BENCH))
+	for run in $(SCRUB_RUNS); do \
+		$(call simulate,$(SCRUB_DIR)/files.f,batik_pifo_scrub_tb,$(SCRUB_DIR)/$$run.log,+test=$$run $(SCRUB_PERIOD)) \
+			|| { tail -20 $(SCRUB_DIR)/$$run.log; exit 1; }; \
+		tail -1 $(SCRUB_DIR)/$$run.log | grep -qx 'BENCH PASS' || { tail -20 $(SCRUB_DIR)/$$run.log; exit 1; }; \
+		grep -h '^'$$run: $(SCRUB_DIR)/$$run.log; \
+	done
 
 # EQUIVALENCE
 # Both the layout netlist and the synthesized one are compared with the RTL

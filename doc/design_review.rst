@@ -7,7 +7,9 @@ concrete cases through it against the requirements alone. Rows R1 to R10 come
 from the first review and S1 to S4 from a second pass over the fixed plan.
 Rows F1 to F3 are faults found after the plan, while the RTL and the
 testbench were brought up, and F4 to F8 come from a review of the design as
-built, done the same way. Every row is a fault shown with a failing case.
+built, done the same way. Rows P1 to P3 come from the review of the
+register-file clock gating of release 1.1, which was given the requirements,
+the plan and the design as built at release 1.0. Every row is a fault shown with a failing case.
 The fixes are in *Batik-PIFO specification* and *Batik-PIFO interface*. High
 severity means a wrong order, a lost entry, a deadlock or a missed target,
 and medium a fault confined to resets, races or sizing. F3 was a fault of the
@@ -222,3 +224,43 @@ The runs named below are the testbench's ``+test=`` runs.
      - low
      - ``make handoff`` copies it as ``batik_pifo.odb``.
      - ``make handoff``
+   * - P1
+     - Sustained workload with 256 live flows. The finish stage leaves every
+       other cycle free, so the scrub reads a row of all 16 table banks, and
+       every idle half then reads as not live, since V has moved since its
+       last visit, and is rewritten. That is about 8.5 read and 8.5 write
+       clocks a cycle on the table (about 54 mW rather than 28), and the
+       block near 260 mW against the goal of 250 mW.
+     - high (missed target)
+     - The scrub rewrites only tags more than 2^16 and at most 3 x 2^16
+       behind V. The bound becomes V moving at most 2^17 between two visits
+       of a row, re-derived
+       in *Batik-PIFO specification*, section Scrub, with the weight scale
+       that can exceed it (about 11) and the bounded harm.
+     - the directed bench ``batik_pifo_scrub_tb``; the model's
+       ``test_scrub_raises_far_tags`` and ``test_scrub_bound``; sign-off
+       power on the workload with the flow table's group
+   * - P2
+     - An ICGx1 on one 25 fF macro clock pin gives about 220 ps of slew at TT
+       and 357 ps at SS, over the macro's 227 ps, and the tree builder puts
+       no buffer under a single sink, so every such net fails the slew check.
+     - high
+     - ``pifo_clock_gate`` takes the drive as a parameter, and every
+       register-file gate is ICGx5.
+     - sign-off electrical and clocks checks
+   * - P3
+     - With a gate between the tree and the macro and no balance, the macro
+       clock arrives late by the gate's delay (184 ps at SS for an ICGx1).
+       The level-3 loop goes from +29.1 to about -155 ps and the refill
+       chain to about -123 ps at SS, and hold on every register-to-macro
+       path loses about 78 ps at FF. Gates on levels 1 and 2 save nothing,
+       since their enables are high in every workload cycle.
+     - high
+     - Levels 1 and 2 stay ungated. Level 3 gets one gate a bank and port
+       (8), each driving its bank's four pins through a branch of the tree,
+       and the flow table one a macro and port (32). The tree builder counts
+       the delay behind each gate, so the gate's clock pin is reached early
+       by that much.
+     - placed trial with the tree (r15): gated pins -4.7 to +15.2 ps from
+       their launching and capturing registers at SS, -8.3 to +7.9 ps at FF;
+       then sign-off slack in both modes

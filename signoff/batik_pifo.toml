@@ -115,6 +115,13 @@ what = "unread_input"
 names = ["ahb_htrans[0]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "the register map's widest field is 14 bits, and SEQ and NONSEQ transfers are served alike, so these AHB-Lite bits are not read"
 
+# DIRECTED BENCHES
+[[extra_bench]]
+top = "batik_pifo_scrub_tb"
+files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/models/fakeregfile_32x46.sv",
+         "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/batik_pifo_scrub_tb.sv"]
+plusargs = ["+test=unwritten", "+test=rewritten", "+test=misread"]
+
 # FUNCTIONAL-MODE SCAN PORTS
 # The chains carry no data in functional mode, so their ports are timed with
 # a nominal outside delay of 0.1 ns there.
