@@ -161,6 +161,26 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.1% routed
      - `r13_release_signoff.rst`_
+   * - r15
+     - cbe6035
+     - final, trial (``build/r15``)
+     - +22.6 (flow's extraction)
+     - 0
+     - +12.7 (flow's extraction)
+     - 13
+     - 70, all against the notch
+     - 62.9% routed, over the target
+     - `r16_register_file_gating.rst`_
+   * - r16
+     - fc206a0
+     - final and whole sign-off (goals and record failed, power met)
+     - +14.8 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 8
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.3% routed
+     - `r16_register_file_gating.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -174,3 +194,4 @@ stands beside this table.
 .. _r10_outline_and_notch_pins.rst: r10_outline_and_notch_pins.rst
 .. _r12_grid_and_scan_enable.rst: r12_grid_and_scan_enable.rst
 .. _r13_release_signoff.rst: r13_release_signoff.rst
+.. _r16_register_file_gating.rst: r16_register_file_gating.rst
