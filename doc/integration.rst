@@ -62,10 +62,10 @@ Views
      - every placed instance with its cell, threshold and approval
 
 The cell report reads the routed netlist and the DEF, since taps, fill and
-decaps are placed but not in the netlist. On the r12 layout it covers 80,605
-standard cells (31,339 in the netlist, 49,266 placed only) and the 44
-macros. None is off the approved list, and SLVT is 24.5% of the netlist's
-cells and 15.9% of all placed standard cells.
+decaps are placed but not in the netlist. On the r16 layout it covers 81,070
+standard cells (31,890 in the netlist, 49,180 placed only) and the 44
+macros. None is off the approved list, and SLVT is 20.1% of the netlist's
+cells and 13.4% of all placed standard cells.
 
 The abstract, the three timing views and the pin tables are also committed
 in ``views/``. Each begins with a comment line that names the step that
@@ -73,7 +73,8 @@ wrote it, and ``make views`` copies them from ``build/handoff/``. The
 sign-off command's rebuilt check holds every committed copy to the one just
 built (the abstract and the tables exactly, Liberty within 1% or 0.5 ps), so
 a whole run fails when they part. The copies now in ``views/`` come from the
-r12 layout, with 534 rows and the dequeue pins on the notch's inner edges.
+r16 layout of release 1.1, with 534 rows, the dequeue pins on the notch's
+inner edges and the register-file clock gates.
 
 
 Outline, pins and layers
@@ -248,9 +249,9 @@ Inputs are driven by a BUFx2 cell and outputs load 4 fF. A budget counts
 from the mean arrival of its clock at the block's registers, not from the
 clock pin. The hand-off constraints therefore name, as the reference pin of
 every port delay, the register whose clock arrives nearest that mean at the
-slow and fast corners together. On the r12 layout these are
-``u_tree.u_level1.written_count[46]$_DFF_P_/CLK`` for ``core_clk`` and
-``u_regs.flow_select[2]$_DFF_P_/CLK`` for ``fabric_clk``, in both modes.
+slow and fast corners together. On the r16 layout these are
+``u_tree.u_level1.result_slot[219]$_DFF_P_/CLK`` for ``core_clk`` and
+``u_regs.hrdata_q[26]$_DFFE_PP_/CLK`` for ``fabric_clk``, in both modes.
 
 Both resets are asserted asynchronously, for any width, and released inside
 the block through a two-stage synchronizer. Each domain may be reset alone
@@ -299,7 +300,7 @@ shifts a pattern through all of them.
    * - Chains
      - Clock
      - Ports
-     - Flops (r12 layout)
+     - Flops (r16 layout)
    * - 0 to 15
      - ``core_clk``
      - ``scan_in[15:0]`` to ``scan_out[15:0]``
@@ -362,17 +363,21 @@ that. The chip's grid must keep its drop up to the block's M9 pins within
      - Value
      - Run
    * - Power
-     - 374.9 mW
-     - r12
+     - 231.8 mW
+     - r16
    * - Drop inside the block, fed at every M9 strap
-     - 5.9 mV on VDD, 6.5 mV on VSS (0.92%)
-     - r12
+     - 5.9 mV on VDD, 6.1 mV on VSS (0.87%)
+     - r16
 
 The power comes from the sign-off command's power check on the routed
 netlist, at its typical corner, with the activity of the testbench's
 ``+test=workload`` run, in which both streams are always valid and the core
-runs at 909 ps. Each register file is charged its Liberty's clock energy
-and the specified 2.0 mW on top, about 8 mW a macro and 355 mW for the 44.
+runs at 909 ps. Each register file is charged its Liberty's clock energy for
+every edge that reaches its clock pins and the specified 2.0 mW on top. The
+level-3 banks and the flow-table macros are clocked through gates and draw
+53.5 mW of clock energy on the workload, and the ungated levels 1 and 2
+draw 72.6 mW (release 1.0, all ungated: 374.9 mW in all, run r12). A
+workload with a lighter enqueue rate gates more and draws less.
 
 
 Register files

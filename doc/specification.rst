@@ -845,8 +845,9 @@ That outline routed at 60.8% (run r08): the repair after routing took less
 area than the table allows. The outline is therefore sized again from r08's
 routed cell and macro area, 15,421 um2, for 62%. That gives 534 rows,
 216.27 x 144.18 um with an 86.508 x 64.80 um notch, 24,802 um2 of core and
-31,182 um2 of bounding box. It routes at 62.1% (run r12), and the floorplan
-check holds the routed design to 62 +/- 0.5 points.
+31,182 um2 of bounding box. It routes at 62.1% (run r12), and at 62.3% with
+the clock gates of release 1.1 (run r16), and the floorplan check holds the
+routed design to 62 +/- 0.5 points.
 
 Macro placement
 ---------------
@@ -970,10 +971,13 @@ Power grid and IR drop
   (run r10). Their mesh takes M5 straps at 1.44 um, and the worst drop fell
   to 6.5 mV (run r11).
 - The sign-off charges each register file its Liberty's clock energy
-  (1.345 pJ an edge on each of two clock pins, about 6 mW at 1.1 GHz) and
-  the specified 2.0 mW on top, about 8 mW a macro and 355 mW for the 44.
-  At that charge the routed layout drops 5.9 mV on VDD and 6.5 mV on VSS
-  (run r12). At 2.0 mW a macro the level-1 drop would be about 2 mV.
+  (1.345 pJ for each edge on each of two clock pins, about 6 mW a macro at
+  1.1 GHz when both are clocked in every cycle) and the specified 2.0 mW on
+  top. Ungated, that was 355 mW for the 44 macros, and the routed layout
+  dropped 5.9 mV on VDD and 6.5 mV on VSS (run r12). With the level-3 and
+  flow-table clocks gated it is 214 mW on the workload, and the drop is
+  5.9 mV on VDD and 6.1 mV on VSS, both worst at the ungated level-1
+  macros (run r16). At 2.0 mW a macro the level-1 drop would be about 2 mV.
 - The static drop limit is 2% of 0.7 V, 14 mV on each rail (VDD and VSS),
   at the power of the sustained workload.
 - In a hierarchy the limit is shared between the levels, since their drops
@@ -1271,7 +1275,6 @@ Open items
 - The router's own count marks each of the 35 pins on the notch's inner
   edges against the notch (section Floorplan, Pins). The sign-off's routing
   and DRC checks pass at those pins.
-- Global routing ends with 6 tracks of overflow, one track on each of six
-  gcell edges in the strip between the north band and the level-1 and
-  level-2 columns, although detailed routing leaves no other marker
-  (run r12).
+- Global routing ends with a few tracks of overflow in the strip between
+  the north band and the level-1 and level-2 columns (6 in run r12, 8 in
+  run r16), although detailed routing leaves no other marker.
