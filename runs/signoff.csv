@@ -2,16 +2,16 @@ name,figure,value
 batik_pifo,bench_cycles,25740
 batik_pifo,bench_extract_latency_cycles,4
 batik_pifo,bench_ops_per_kcycle,1000
-batik_pifo,cell_area_um2,4337.01
+batik_pifo,cell_area_um2,4392.41
 batik_pifo,core_area_um2,30407.9
 batik_pifo,die_area_um2,31181.8
 batik_pifo,excepted_endpoints,252
 batik_pifo,exceptions,18
-batik_pifo,hold_slack_ns,0.012071
+batik_pifo,hold_slack_ns,0.012457
 batik_pifo,max_delays_ns,0.9
 batik_pifo,period_ns,0.909
-batik_pifo,power_mw,374.931
-batik_pifo,setup_slack_ns,0.023804
-batik_pifo,synth_cells,24860
-batik_pifo,timed_endpoints,25021
-batik_pifo,wire_length_um,336043
+batik_pifo,power_mw,231.807
+batik_pifo,setup_slack_ns,0.014755
+batik_pifo,synth_cells,24950
+batik_pifo,timed_endpoints,25101
+batik_pifo,wire_length_um,343386
