@@ -239,7 +239,8 @@ The runs named below are the testbench's ``+test=`` runs.
        that can exceed it (about 11) and the bounded harm.
      - the directed bench ``batik_pifo_scrub_tb``; the model's
        ``test_scrub_raises_far_tags`` and ``test_scrub_bound``; sign-off
-       power on the workload with the flow table's group
+       power on the workload, 231.8 mW with the flow table's group at
+       30.6 mW (run r16)
    * - P2
      - An ICGx1 on one 25 fF macro clock pin gives about 220 ps of slew at TT
        and 357 ps at SS, over the macro's 227 ps, and the tree builder puts
@@ -247,7 +248,8 @@ The runs named below are the testbench's ``+test=`` runs.
      - high
      - ``pifo_clock_gate`` takes the drive as a parameter, and every
        register-file gate is ICGx5.
-     - sign-off electrical and clocks checks
+     - sign-off electrical and clocks checks, no pin over its limit at any
+       corner in either mode (run r16)
    * - P3
      - With a gate between the tree and the macro and no balance, the macro
        clock arrives late by the gate's delay (184 ps at SS for an ICGx1).
@@ -263,4 +265,6 @@ The runs named below are the testbench's ``+test=`` runs.
        by that much.
      - placed trial with the tree (r15): gated pins -4.7 to +15.2 ps from
        their launching and capturing registers at SS, -8.3 to +7.9 ps at FF;
-       then sign-off slack in both modes
+       sign-off slack in both modes, setup +14.8 ps and hold +12.5 ps, with
+       the level-3 loop at +25.9 ps and the refill chain at +55.4 ps
+       (run r16)
