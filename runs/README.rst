@@ -151,9 +151,9 @@ stands beside this table.
      - 62.1% routed
      - `r13_release_signoff.rst`_
    * - r14
-     - 44f19a6 (v1.0)
-     - ``make signoff`` from a clean checkout of the tag, SIGNOFF PASS with
-       the lock
+     - 44f19a6 (release 1.0)
+     - ``make signoff`` from a clean checkout of the release commit,
+       SIGNOFF PASS with the lock
      - +23.8 (sign-off)
      - 0
      - +12.1 (sign-off)
@@ -181,6 +181,16 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.3% routed
      - `r16_register_file_gating.rst`_
+   * - r17
+     - 050c111 (release 1.1)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+     - +14.8 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 8
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.3% routed
+     - `r17_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -195,3 +205,4 @@ stands beside this table.
 .. _r12_grid_and_scan_enable.rst: r12_grid_and_scan_enable.rst
 .. _r13_release_signoff.rst: r13_release_signoff.rst
 .. _r16_register_file_gating.rst: r16_register_file_gating.rst
+.. _r17_release_signoff.rst: r17_release_signoff.rst

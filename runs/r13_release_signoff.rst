@@ -127,11 +127,11 @@ limit in this run, and the inverted clock pin at the core access's
 read-data clock gate, both explained in the specification's Verification
 section.
 
-Again on the tagged commit (r14)
---------------------------------
+Again on the release commit (r14)
+---------------------------------
 
-``make signoff`` ran once more on a fresh clone of the tag ``v1.0``
-(commit 44f19a6, which adds only this record's first part and the README's
+``make signoff`` ran once more on a fresh clone at commit 44f19a6, release
+1.0 (which adds only this record's first part and the README's
 release section to f991523), this time beside the lock, with ``build/``
 empty. It ended with exit status 0 after 8 minutes 45 seconds::
 
