@@ -210,8 +210,9 @@ Register-file clock gating
 
 The register files' Liberty charges 1.345 pJ for each rising edge on each of
 the two clock pins, whatever the enables are, which is 2.96 mW a pin at
-1.1 GHz. Ungated, the 44 macros drew about 260 mW of the block's 375 mW on
-the sustained workload (release 1.0). An operation reads and writes one node
+1.1 GHz. Ungated, the 44 macros drew 267.5 mW by their Liberty and 88 mW
+of specified charge, of the block's 374.9 mW on the sustained workload
+(release 1.0, run r12). An operation reads and writes one node
 a level, which is every level-1 and level-2 macro but one level-3 bank (4 of
 16 macros) and, for an enqueue, one flow-table bank. We gate the clocks of
 the macros that can sit idle:
@@ -237,8 +238,10 @@ the macros that can sit idle:
      - high in every cycle of a busy port
      -
 
-Every enable comes from flops through at most a bank decode and an address
-compare. A gate that drives one 25 fF pin alone is the x5 cell, since an
+With the gates, the level-3 banks draw 22.9 mW and the flow table 30.6 mW
+by their Liberty, against 96.9 and 98.0 mW ungated, and the block 231.8 mW
+(run r16). Every enable comes from flops through at most a bank decode and
+an address compare. A gate that drives one 25 fF pin alone is the x5 cell, since an
 ICGx1 there gives about 357 ps of slew at SS against the macro's limit of
 227 ps, and the tree builder puts no buffer under a single sink. The level-3
 gates are x5 as well.
