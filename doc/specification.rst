@@ -1041,7 +1041,10 @@ Clock tree and hold
 - One tree for each clock. The ``core_clk`` tree is rooted near the inner
   corner and the ``fabric_clk`` tree near the AHB pins.
 - The SRAM clock pins hang on the register tree, so each macro's clock
-  matches the registers that drive it.
+  matches the registers that drive it. An ungated macro's two pins hang on
+  a buffer of their own beside it, and a gated macro's pins on its gate,
+  whose delay the tree builder counts (section Register-file clock
+  gating).
 - Clock wires are estimated on M5 before the tree is built.
 - Clock slew at register pins stays within 60 ps at the typical corner, and
   the port registers sit near the mean clock arrival, since the port budgets
