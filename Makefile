@@ -115,7 +115,7 @@ router-markers: final
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench handoff-report
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench gated-reads handoff-report
 	$(MAKE) --no-print-directory loop-slack
 
 # CRITICAL LOOPS
@@ -134,6 +134,6 @@ loop-slack:
 # the early check on the placed layout, the floorplan and scan check, the
 # routed layout's checks, equivalence, the scan shift, the four-state reset
 # check and the hand-off cell report.
-ci: model-test bench scrub-bench place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report
 
 FORCE:

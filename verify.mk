@@ -16,7 +16,7 @@ LAYOUT_DIR     = $(VERIFY_DIR)/layout
 LAYOUT_NETLIST = $(LAYOUT_DIR)/$(TOP).v
 SIM_NETLIST    = $(LAYOUT_DIR)/$(TOP).sim.v
 
-.PHONY: scan-sim xcheck scrub-bench equiv handoff-report
+.PHONY: scan-sim xcheck scrub-bench gated-reads equiv handoff-report
 
 $(LAYOUT_DIR)/inputs.sha256: $(VERIFY_DEF) $(REGFILE_VIEW) FORCE
 	$(call stamp,$@,$(VERIFY_DEF) scripts/layout_netlist.tcl,$(VERIFY_DEF) $(LAYOUT_LEFS))
@@ -101,23 +101,30 @@ xcheck: $(SIM_NETLIST)
 	@grep -q '^XCHECK PASS' $(XCHECK_DIR)/netlist.log
 
 # SCRUB BENCH
-# The directed scrub bench runs on the RTL. Its misread run must first fail
-# on a copy whose scrub rewrites every tag that is not live, the rule before
-# release 1.1, which leaves no tag to misread.
+# The directed scrub bench runs on the RTL. Each planted scrub rule must
+# first fail the run named beside it: the rule of release 1.0, which
+# rewrites every tag that is not live and leaves none to misread, and rules
+# off by one at either bound.
 SCRUB_DIR = $(VERIFY_DIR)/scrub
 SCRUB_BENCH = tb/batik_pifo_scrub_tb.sv
-SCRUB_RUNS = unwritten rewritten misread
+SCRUB_RUNS = unwritten rewritten misread bounds
+SCRUB_FAULTS = scrub_old_rule:misread scrub_at_least_2_16:bounds scrub_beyond_2_16_plus_1:bounds \
+               scrub_short_of_3_2_16:bounds
 SCRUB_FAULT_RTL = rtl/pifo_rank_unit.sv
 SCRUB_RTL = $(patsubst $(SCRUB_FAULT_RTL),$(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL)),$(RTL_FILES))
 SCRUB_PERIOD = +period_ns=$(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 scrub-bench:
 	mkdir -p $(SCRUB_DIR)/fault
-	sed -f tests/cases/scrub_old_rule.sed $(SCRUB_FAULT_RTL) > $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL))
-	! cmp -s $(SCRUB_FAULT_RTL) $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL))
 	@$(call file_list,$(SCRUB_DIR)/fault/files.f,$(SCRUB_RTL) $(RTL_MODELS) $(SCRUB_BENCH))
-	! $(call simulate,$(SCRUB_DIR)/fault/files.f,batik_pifo_scrub_tb,$(SCRUB_DIR)/fault/misread.log,+test=misread $(SCRUB_PERIOD))
-	grep '^BENCH FAIL misread' $(SCRUB_DIR)/fault/misread.log
+	for fault in $(SCRUB_FAULTS); do \
+		rule=$${fault%%:*}; run=$${fault##*:}; \
+		sed -f tests/cases/$$rule.sed $(SCRUB_FAULT_RTL) > $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL)); \
+		! cmp -s $(SCRUB_FAULT_RTL) $(SCRUB_DIR)/fault/$(notdir $(SCRUB_FAULT_RTL)) || exit 1; \
+		! $(call simulate,$(SCRUB_DIR)/fault/files.f,batik_pifo_scrub_tb,$(SCRUB_DIR)/fault/$$rule.log,+test=$$run $(SCRUB_PERIOD)) \
+			|| { echo "$$rule passed +test=$$run"; exit 1; }; \
+		grep -m1 "^BENCH FAIL $$run" $(SCRUB_DIR)/fault/$$rule.log || exit 1; \
+	done
 
 	@$(call file_list,$(SCRUB_DIR)/files.f,$(RTL_FILES) $(RTL_MODELS) $(SCRUB_BENCH))
 	for run in $(SCRUB_RUNS); do \
@@ -125,6 +132,43 @@ scrub-bench:
 			|| { tail -20 $(SCRUB_DIR)/$$run.log; exit 1; }; \
 		tail -1 $(SCRUB_DIR)/$$run.log | grep -qx 'BENCH PASS' || { tail -20 $(SCRUB_DIR)/$$run.log; exit 1; }; \
 		grep -h '^'$$run: $(SCRUB_DIR)/$$run.log; \
+	done
+
+# GATED READS
+# A gated register file keeps its read data when its read port is not
+# clocked, so no testbench run shows a use of data from a cycle without a
+# read. This copy of the RTL holds every register-file gate open, so each
+# macro is clocked in every cycle and its model returns unknown data after
+# an edge with the read enable low, and the testbench's runs go through it
+# in four states. The check must first fail on a copy whose level 3 takes
+# the word of a bank that it did not read.
+GATED_DIR = $(VERIFY_DIR)/gated_reads
+GATED_RTL_FILES = rtl/pifo_flow_table.sv rtl/pifo_leaf_stage.sv
+GATED_FAULT_RTL = rtl/pifo_leaf_stage.sv
+GATED_COPY = $(foreach file,$(RTL_FILES),$(if $(filter $(file),$(GATED_RTL_FILES)),$(1)/$(notdir $(file)),$(file)))
+GATED_RUNS = $(shell $(PYTHON) -c 'import json; print(*(run.split("=")[1] for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+gated-reads:
+	@test -n "$(GATED_RUNS)" || { echo "no testbench runs in design.json"; exit 1; }
+	mkdir -p $(GATED_DIR)/fault
+	for file in $(GATED_RTL_FILES); do \
+		sed -f tests/cases/register_file_gates_open.sed $$file > $(GATED_DIR)/$$(basename $$file); \
+		! cmp -s $$file $(GATED_DIR)/$$(basename $$file) || exit 1; \
+	done
+	sed -f tests/cases/level3_unread_bank.sed $(GATED_DIR)/$(notdir $(GATED_FAULT_RTL)) \
+		> $(GATED_DIR)/fault/$(notdir $(GATED_FAULT_RTL))
+	! cmp -s $(GATED_DIR)/$(notdir $(GATED_FAULT_RTL)) $(GATED_DIR)/fault/$(notdir $(GATED_FAULT_RTL))
+	cp $(GATED_DIR)/$(notdir $(filter-out $(GATED_FAULT_RTL),$(GATED_RTL_FILES))) $(GATED_DIR)/fault/
+	@$(call file_list,$(GATED_DIR)/fault/files.f,$(call GATED_COPY,$(GATED_DIR)/fault) $(RTL_MODELS) tb/batik_pifo_tb.sv)
+	! $(call simulate,$(GATED_DIR)/fault/files.f,batik_pifo_tb,$(GATED_DIR)/fault/backtoback.log,+test=backtoback $(SCRUB_PERIOD))
+	grep -m1 '^BENCH FAIL: unknown' $(GATED_DIR)/fault/backtoback.log
+
+	@$(call file_list,$(GATED_DIR)/files.f,$(call GATED_COPY,$(GATED_DIR)) $(RTL_MODELS) tb/batik_pifo_tb.sv)
+	for run in $(GATED_RUNS); do \
+		$(call simulate,$(GATED_DIR)/files.f,batik_pifo_tb,$(GATED_DIR)/$$run.log,+test=$$run $(SCRUB_PERIOD)) \
+			|| { tail -20 $(GATED_DIR)/$$run.log; exit 1; }; \
+		tail -1 $(GATED_DIR)/$$run.log | grep -qx 'BENCH PASS' || { tail -20 $(GATED_DIR)/$$run.log; exit 1; }; \
+		echo "$$run: BENCH PASS with the register-file gates open"; \
 	done
 
 # EQUIVALENCE

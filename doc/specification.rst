@@ -255,8 +255,9 @@ registers of its worst paths, at SS and FF.
 
 A gated macro keeps its read data when its read port is not clocked, where
 the simulation model returns unknown data after an edge with the read
-enable low. No logic uses read data from a cycle without a read, but the
-testbench can no longer show it if some did (section Verification).
+enable low. No logic may use read data from a cycle without a read. The
+testbench on the gated design cannot show such a use, so a check of our own
+runs it with the gates held open (section Verification).
 
 
 Units
@@ -1182,6 +1183,19 @@ helper flow of winv 16,383 at SHIFT 0, up to 65,535 an extract:
        the misread Flast + inc, at least one misread, no more rows read as
        stale than the scrub can visit in the move, a long flow held by the
        window and released, every entry out once
+   * - ``+test=bounds``
+     - one probe of each pair tagged 1 and the other left at 0, so that at
+       V = 65,537 they lie exactly 2^16 and 2^16 + 1 behind, held for 400
+       idle cycles, then V moves 131,073 (2^17 + 1) within 12 cycles with
+       the helper at winv 3, and edge probes tagged 2, which then lie
+       exactly 3 x 2^16 behind
+     - each probe 2^16 behind either V + inc or the misread Flast + inc, at
+       least one misread, no more rows read as stale than the scrub can
+       visit in the move, every probe 2^16 + 1 behind and every edge probe
+       read at once ranked V + inc, an edge probe read after a misread one
+       has held the enqueue port ranked V + inc in at least one row that
+       the move did not visit, because the scrub wrote it while it lay
+       exactly 3 x 2^16 behind, VIRTUAL_TIME at each planned V
 
 Every run also checks a keeper flow's exact rank, the helper's ranks,
 OCCUPANCY and VIRTUAL_TIME at the end, and the drain time. It is listed as
@@ -1222,8 +1236,13 @@ Our own scripts cover what the sign-off command does not measure:
   rest, which fails on any of the rest, on markers against the notch that
   the pending list does not carry, and on a pending row with none left
   (``make router-markers``)
-- the directed scrub bench on the RTL, whose misread run must first fail on
-  a copy with the scrub rule of release 1.0 (``make scrub-bench``)
+- the directed scrub bench on the RTL, whose misread and bounds runs must
+  first fail on copies with the scrub rule of release 1.0 and with compares
+  off by one at its bounds (``make scrub-bench``)
+- the testbench's runs in four states on a copy of the RTL with the
+  register-file gates held open, so that read data from a cycle without a
+  read is unknown, which must first fail on a copy whose level 3 takes the
+  word of a bank it did not read (``make gated-reads``)
 - the worst setup slack of each critical loop, read from the whole
   sign-off run's own table (``make loop-slack``)
 - the flow's static drop estimate with the macros charged as the sign-off
@@ -1257,16 +1276,24 @@ Each was first seen to fail on a planted fault. Known weaknesses:
 - The scan simulation checks shift, not capture.
 - A gated register file keeps its read data when its read port is not
   clocked, where the simulation model returns unknown data after an edge
-  with the read enable low. A use of read data from a cycle without a read
-  therefore shows in no testbench run. None exists in the RTL: level 3 takes
-  only the bank it read in the cycle before, and the rank unit only the
-  banks of an enqueue read, a weight read or a scrub read.
-- The scrub bench leaves tags 65,532 behind V, not at the bounds of 2^16
-  and 3 x 2^16 themselves, so a scrub compare off by one at a bound passes
-  it. Which rows are rewritten during the misread run's move depends on the
-  scrub pointer and the round-trip time, and every tag starts from the
-  reset sweep's 0 rather than from a write-back. Only the misread run tells
-  the release 1.0 rule from the present one.
+  with the read enable low, so the testbench on the design as built cannot
+  show a use of read data from a cycle without a read. ``make gated-reads``
+  covers that: it holds the register-file gates open in a copy of the RTL
+  and passes the testbench's eleven runs in four states only if no unknown
+  read data reaches a checked output. It covers only what those runs reach.
+- The scrub bench's bounds run meets each bound of the far compare at one
+  value of V (65,537 for tags 2^16 and 2^16 + 1 behind, 196,610 for tags
+  3 x 2^16 behind). ``make scrub-bench`` requires the misread run to fail
+  on the rule of release 1.0, and the bounds run to fail on a compare that
+  rewrites tags exactly 2^16 behind, one that leaves tags 2^16 + 1 behind
+  and one that leaves tags exactly 3 x 2^16 behind. A compare that also
+  rewrites tags 3 x 2^16 + 1 behind failed the bounds run once by hand and
+  is not repeated by make. Which rows the scrub visits during a move, or while a misread probe holds
+  the enqueue port, depends on the scrub pointer and the round-trip time,
+  so the bench checks counts of rows rather than each row, and the upper
+  bound is seen only in rows visited while the port is held. The tags
+  2^16 + 1 behind start from the reset sweep's 0 rather than from a
+  write-back.
 - An enable held high on a register-file gate costs power and changes no
   output, so no simulation can show it. The sign-off's power figure on the
   workload shows it, by group (``scripts/power_groups.py``).

@@ -120,7 +120,7 @@ reason = "the register map's widest field is 14 bits, and SEQ and NONSEQ transfe
 top = "batik_pifo_scrub_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/models/fakeregfile_32x46.sv",
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "tb/batik_pifo_scrub_tb.sv"]
-plusargs = ["+test=unwritten", "+test=rewritten", "+test=misread"]
+plusargs = ["+test=unwritten", "+test=rewritten", "+test=misread", "+test=bounds"]
 
 # FUNCTIONAL-MODE SCAN PORTS
 # The chains carry no data in functional mode, so their ports are timed with

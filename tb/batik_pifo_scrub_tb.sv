@@ -29,6 +29,23 @@ module batik_pifo_scrub_tb;
   localparam int LONG_LENGTH = 300;
   localparam int LONG_ROWS [2] = '{16, 80};
 
+  // BOUNDS RUN
+  // Half (row / 16) % 2 of each row holds the kept probe and the other half
+  // the written probe, so both kinds meet every bank half. Edge probes sit in
+  // bank 1 of every sixteenth row, so a move's visits can reach only one of
+  // them. Each row also holds a late edge probe in half 1 of bank
+  // (row + 8) % 16.
+  localparam longint KEPT_TAG = 1;              // exactly 2^16 behind V at the hold
+  localparam longint WRITTEN_TAG = 0;           // 2^16 + 1 behind
+  localparam longint EDGE_TAG = 2;              // 3 x 2^16 behind after the move
+  localparam longint HOLD_VTIME = 65537;
+  localparam longint BOUND_MOVE = 131073;       // 2^17 + 1
+  localparam int     MOVE_WINV = 3;
+  localparam int     BOUND_LENGTH = 2;          // increment 512
+  localparam int     LATE_EDGE_LENGTH = 1;      // increment 256
+  localparam int     HOLDER_LENGTH = 200;       // helper increment 600
+  localparam int     EDGE_PROBES = 8;
+
   // TIMING
   localparam int     PASS_WAIT = 400;           // idle core cycles, three scrub passes at one row a cycle
   localparam longint CYCLE_LIMIT = 30000;
@@ -292,6 +309,7 @@ module batik_pifo_scrub_tb;
   // Helper packets go back to back. Each one after the first waits on the
   // window until the one before has left, so V takes one step an extract,
   // as fast as a round trip allows.
+  int     helper_winv;
   longint move_first_cycle;
   longint move_last_cycle;
 
@@ -307,7 +325,7 @@ module batik_pifo_scrub_tb;
     foreach (lengths[index]) begin
       result_t result;
       result = results[start + index];
-      expected += increment(lengths[index], HELPER_WINV, 0);
+      expected += increment(lengths[index], helper_winv, 0);
       if (result.flow != HELPER_FLOW || result.rank != expected) begin
         fail($sformatf("helper step %0d gave flow %0d rank %0d, expected flow %0d rank %0d", index, result.flow,
                        result.rank % RANK_RANGE, HELPER_FLOW, expected % RANK_RANGE));
@@ -461,7 +479,8 @@ module batik_pifo_scrub_tb;
     results.delete();
     expect_register(VIRTUAL_TIME_ADDRESS, 0, "VIRTUAL_TIME after reset");
     write_register(SHIFT_ADDRESS, 0);
-    set_weight(HELPER_FLOW, HELPER_WINV);
+    helper_winv = HELPER_WINV;
+    set_weight(HELPER_FLOW, helper_winv);
     idle(PASS_WAIT);
   endtask
 
@@ -562,6 +581,210 @@ module batik_pifo_scrub_tb;
              misread_probes, misread_rows, stale_rows, waited, drain_cycles);
   endtask
 
+  // BOUNDS
+  function automatic int kept_half(input int row);
+    return (row / 16) % 2;
+  endfunction
+
+  function automatic int edge_row(input int index);
+    return index * 16 + 8;
+  endfunction
+
+  function automatic int edge_flow(input int index);
+    return edge_row(index) * 32 + 1;
+  endfunction
+
+  function automatic int late_edge_flow(input int row);
+    return row * 32 + 16 + (row + 8) % 16;
+  endfunction
+
+  task automatic expect_vtime(input longint planned, input string step);
+    if (vtime != planned) fail($sformatf("V is %0d %s, planned %0d", vtime, step, planned));
+    expect_register(VIRTUAL_TIME_ADDRESS, planned % RANK_RANGE, $sformatf("VIRTUAL_TIME %s", step));
+  endtask
+
+  task automatic expect_rank(input int flow, input longint rank, input string name);
+    if (!rank_of.exists(flow)) fail($sformatf("%s flow %0d never left", name, flow));
+    else if (!rank_equal(rank_of[flow], rank)) fail($sformatf("%s flow %0d rank %0d, expected %0d", name, flow,
+                                                              rank_of[flow] % RANK_RANGE, rank % RANK_RANGE));
+  endtask
+
+  // Sends until the queue is empty or the port has taken nothing for 20
+  // cycles, which a probe waiting on the window causes.
+  task automatic wait_sent_or_held();
+    int left;
+    int still;
+    left = send_queue.size();
+    still = 0;
+    while (send_queue.size() != 0 && still < 20) begin
+      @(posedge core_clk);
+      if (send_queue.size() == left) begin
+        still++;
+      end else begin
+        still = 0;
+        left = send_queue.size();
+      end
+    end
+    idle(40);
+  endtask
+
+  // 0 for V + inc at the V the probe met, 1 for the misread tag + inc
+  function automatic int bound_outcome(input int flow, input longint tag, input longint now, input longint inc);
+    if (!rank_of.exists(flow)) begin
+      fail($sformatf("flow %0d never left", flow));
+      return -1;
+    end
+    if (rank_equal(rank_of[flow], now + inc)) return 0;
+    if (rank_equal(rank_of[flow], tag + inc)) return 1;
+    fail($sformatf("flow %0d rank %0d, expected V + inc = %0d or Flast + inc = %0d", flow, rank_of[flow] % RANK_RANGE,
+                   (now + inc) % RANK_RANGE, (tag + inc) % RANK_RANGE));
+    return -1;
+  endfunction
+
+  // Kept probes lie exactly 2^16 behind V at the hold, which is not far, and
+  // written probes 2^16 + 1, which is. After a fast move of 2^17 + 1 a kept
+  // tag lies 3 x 2^16 + 1 behind, appears 65,535 ahead and is misread, while
+  // a written one lies 2^17 + 1 behind and is stale. Edge tags then lie
+  // exactly 3 x 2^16 behind, which reads as stale and is far.
+  task automatic run_bounds();
+    longint inc;
+    longint late_inc;
+    longint held_vtime;
+    longint opened_vtime;
+    int     move_cycles;
+    int     entries;
+    int     early;
+    bit     held;
+    int     kept_misread;
+    int     written_misread;
+    int     stale_rows;
+    bit     row_misread [ROWS];
+    int     edge_unvisited;
+    int     late_misread;
+    int     late_written;
+    longint now;
+
+    // Tags at the reset SHIFT of 8, where the increment is the length
+    write_register(SHIFT_ADDRESS, 8);
+    for (int row = 0; row < ROWS; row++) begin
+      send(probe_flow(row, kept_half(row)), int'(KEPT_TAG));
+      send(late_edge_flow(row), int'(EDGE_TAG));
+    end
+    for (int index = 0; index < EDGE_PROBES; index++) send(edge_flow(index), int'(EDGE_TAG));
+    wait_sent();
+    idle(40);
+    drain(2 * ROWS + EDGE_PROBES);
+    for (int row = 0; row < ROWS; row++) begin
+      expect_rank(probe_flow(row, kept_half(row)), KEPT_TAG, "kept probe");
+      expect_rank(late_edge_flow(row), EDGE_TAG, "late edge probe");
+    end
+    for (int index = 0; index < EDGE_PROBES; index++) expect_rank(edge_flow(index), EDGE_TAG, "edge probe");
+    expect_vtime(EDGE_TAG, "after the tags");
+    write_register(SHIFT_ADDRESS, 0);
+
+    // Hold
+    move_vtime('{5});
+    expect_vtime(HOLD_VTIME, "at the hold");
+    helper_winv = MOVE_WINV;
+    set_weight(HELPER_FLOW, helper_winv);
+    idle(PASS_WAIT);
+    held_vtime = vtime;
+    expect_vtime(HOLD_VTIME, "after the hold");
+
+    // Fast move of 49,149 + 49,149 + 32,775
+    move_vtime('{16383, 16383, 10925});
+    move_cycles = int'(move_last_cycle - move_first_cycle);
+    idle(10);
+    probe_vtime = vtime;
+    expect_vtime(HOLD_VTIME + BOUND_MOVE, "after the move");
+
+    // Probes
+    // A misread probe waits on the window, since 65,535 + inc is outside it,
+    // and the scrub visits rows meanwhile. One extract at the keeper's rank
+    // lets it in. The helper's tag is V, so it ranks above the keeper under
+    // any scrub rule and keeps the tree from draining, which would rank the
+    // waiting probe V + inc. Late edge probes go last and meet V + 512, so
+    // that a misread one (65,024 ahead) still fits the window with its 256.
+    inc = increment(BOUND_LENGTH, DEFAULT_WINV, 0);
+    late_inc = increment(LATE_EDGE_LENGTH, DEFAULT_WINV, 0);
+    send(KEEPER_FLOW, BOUND_LENGTH);
+    send(HELPER_FLOW, HOLDER_LENGTH);
+    for (int index = 0; index < EDGE_PROBES; index++) send(edge_flow(index), BOUND_LENGTH);
+    for (int row = 0; row < ROWS; row++) begin
+      send(probe_flow(row, 0), BOUND_LENGTH);
+      send(probe_flow(row, 1), BOUND_LENGTH);
+    end
+    for (int row = 0; row < ROWS; row++) send(late_edge_flow(row), LATE_EDGE_LENGTH);
+    entries = send_queue.size();
+    wait_sent_or_held();
+    held = send_queue.size() != 0;
+    early = results.size();
+    requests_wanted++;
+    wait_results(early + 1, 200);
+    opened_vtime = vtime;
+    wait_sent();
+    idle(40);
+    drain(entries - 1);
+    if (early < results.size()) begin
+      if (rank_of.exists(results[early].flow)) fail($sformatf("flow %0d left twice", results[early].flow));
+      rank_of[results[early].flow] = results[early].rank;
+    end
+
+    // Probes met V until the first misread one waited, and V + inc after it
+    expect_rank(KEEPER_FLOW, probe_vtime + inc, "keeper");
+    expect_rank(HELPER_FLOW, probe_vtime + increment(HOLDER_LENGTH, helper_winv, 0), "helper");
+    for (int index = 0; index < EDGE_PROBES; index++) expect_rank(edge_flow(index), probe_vtime + inc, "edge probe 3 x 2^16 behind");
+    kept_misread = 0;
+    written_misread = 0;
+    stale_rows = 0;
+    now = probe_vtime;
+    for (int row = 0; row < ROWS; row++) begin
+      for (int half = 0; half < 2; half++) begin
+        int outcome;
+        bit kept;
+        kept = half == kept_half(row);
+        outcome = bound_outcome(probe_flow(row, half), kept ? KEPT_TAG : WRITTEN_TAG, now, inc);
+        if (kept && outcome == 0) stale_rows++;
+        if (kept && outcome == 1) kept_misread++;
+        if (!kept && outcome == 1) written_misread++;
+        if (kept) row_misread[row] = outcome == 1;
+        if (outcome == 1) now = opened_vtime;
+      end
+    end
+    if (kept_misread == 0) fail("no probe left exactly 2^16 behind was misread, so the scrub wrote it at the hold");
+    if (written_misread != 0) fail($sformatf("%0d probes left 2^16 + 1 behind were misread, so the scrub left them at the hold", written_misread));
+    if (held && kept_misread + written_misread == 0) fail("the enqueue port stopped with no probe misread");
+    if (opened_vtime != probe_vtime + inc) fail($sformatf("first extract moved V to %0d, expected %0d", opened_vtime, probe_vtime + inc));
+    if (stale_rows > move_cycles + 2) begin
+      fail($sformatf("%0d rows read as stale, more than the scrub visits in the %0d cycles of the move", stale_rows, move_cycles));
+    end
+    edge_unvisited = 0;
+    for (int index = 0; index < EDGE_PROBES; index++) if (row_misread[edge_row(index)]) edge_unvisited++;
+    if (edge_unvisited == 0) fail("no edge probe sits in a row whose kept probe was misread");
+
+    // A late edge probe in a row that the move did not visit is stale only
+    // when the scrub wrote V into it while the probes waited.
+    late_misread = 0;
+    late_written = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      int outcome;
+      outcome = bound_outcome(late_edge_flow(row), EDGE_TAG, now, late_inc);
+      if (outcome == 1 && !row_misread[row]) fail($sformatf("late edge probe misread in row %0d, which the move visited", row));
+      if (outcome == 1) late_misread++;
+      if (outcome == 0 && row_misread[row]) late_written++;
+    end
+    if (late_written == 0) fail("no late edge probe was written while the probes waited, so tags 3 x 2^16 behind were left");
+
+    $display("bounds: kept tags %0d and written tags %0d behind V %0d for %0d idle cycles, then V moved %0d in %0d cycles", held_vtime - KEPT_TAG,
+             held_vtime - WRITTEN_TAG, held_vtime, PASS_WAIT, probe_vtime - held_vtime, move_cycles);
+    $display("bounds: %0d of %0d kept probes misread (Flast + inc), %0d of %0d written probes misread, %0d rows ranked V + inc, drain %0d cycles",
+             kept_misread, ROWS, written_misread, ROWS, stale_rows, drain_cycles);
+    $display("bounds: %0d edge probes %0d behind ranked V + inc, %0d of them in rows the move did not visit", EDGE_PROBES,
+             probe_vtime - EDGE_TAG, edge_unvisited);
+    $display("bounds: late edge probes, %0d written at %0d behind while the probes waited, %0d misread at V + %0d",
+             late_written, probe_vtime - EDGE_TAG, late_misread, opened_vtime - probe_vtime);
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -570,6 +793,7 @@ module batik_pifo_scrub_tb;
       "unwritten": run_unwritten();
       "rewritten": run_rewritten();
       "misread": run_misread();
+      "bounds": run_bounds();
       default: fail("unknown test");
     endcase
     if (send_queue.size() != 0 || requests_wanted != 0) fail("stimulus left over");
