@@ -182,7 +182,17 @@ stands beside this table.
      - 62.3% routed
      - `r16_register_file_gating.rst`_
    * - r17
-     - 050c111 (release 1.1)
+     - 050c111 (release candidate)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+     - +14.8 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 8
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.3% routed
+     - `r17_release_signoff.rst`_
+   * - r18
+     - bf0dd07 (release 1.1)
      - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
      - +14.8 (sign-off)
      - 0

@@ -1,5 +1,5 @@
-r17: release 1.1 sign-off from a clean checkout
-===============================================
+r17 and r18: release 1.1 sign-off from a clean checkout
+=======================================================
 
 ``make signoff`` ran on a fresh clone of commit 050c111 beside the lock,
 with ``build/`` empty. It rebuilt synthesis, the layout to the final stage,
@@ -81,3 +81,34 @@ CI (``.ci/run`` on a clean clone of the same commit with an empty
 Open: the router's own count still gives 70 markers, all against the notch
 (``signoff/pending``); the register files' timing, power and drop rest on
 their typical-only views and are estimates; DRC ran on 66 of 330 windows.
+
+Again on the release commit (r18)
+---------------------------------
+
+After r17 the scrub bench gained its bounds run and ``make scrub-bench``
+its off-by-one faults, and ``make gated-reads`` was added (commit ae8bb9c).
+No file that the layout reads changed. ``make signoff`` ran again on a
+fresh clone of bf0dd07 beside the lock, with ``build/`` empty, and ended
+with exit status 0 after 10 minutes 23 seconds, with CI's run on another
+clone of the same commit beside it (passed, 12 minutes 13 seconds). The
+final DEF again equals r16's, and every figure equals r17's::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      5 of 5 items passed, 0 s
+    PASS  power        4 of 4 items passed, 264 s
+    PASS  mutants      2 of 2 items passed, 359 s
+            note: all: 96.7% by the design's own bench alone, which is what binds at a release
+            note: survivor 6 (all): rtl/pifo_pkg.sv:36: u_tree.u_level2.u_refilled_sort.in_slot[246] stuck at 1 ...
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS batik_pifo: 30 passed; not applicable: frozen, antenna, levels, faults
+
+    bounds: 120 of 128 kept probes misread (Flast + inc), 0 of 128 written probes misread, 8 rows ranked V + inc, drain 397 cycles
+    bounds: 8 edge probes 196608 behind ranked V + inc, 7 of them in rows the move did not visit
+    workload: BENCH PASS with the register-file gates open
+    ...
+    reset_release: BENCH PASS with the register-file gates open
+
+The mutants check drew the level-2 slot-7 compare again, which the
+specification's Verification section explains; r17's draw had set it
+aside and caught all 30.
