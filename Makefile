@@ -108,6 +108,20 @@ router-markers: final
 	$(PYTHON) scripts/router_markers.py $(FLOW_REPORTS)/5_route_drc.rpt $(FLOW_RESULTS)/final.def \
 		--pending signoff/pending
 
+# TIMING VIEWS IN CORNER ORDER
+# Each committed view (held to the rebuilt ones by the sign-off) must have
+# every clock-to-output arc faster at FF than at TT and at TT than at SS, as
+# a view written with one corner loaded has. The script must first fail on
+# a fast view that carries the slow corner's delays.
+.PHONY: view-corners
+
+view-corners:
+	@mkdir -p build/views
+	! $(PYTHON) scripts/view_corners.py views/$(TOP)_slow.lib views/$(TOP)_typical.lib views/$(TOP)_slow.lib \
+		> build/views/corners_slow_as_fast.txt
+	grep -q '^FAIL .* not in corner order' build/views/corners_slow_as_fast.txt
+	$(PYTHON) scripts/view_corners.py views/$(TOP)_fast.lib views/$(TOP)_typical.lib views/$(TOP)_slow.lib
+
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
 # run in both modes, and our own scripts for what it does not measure.
@@ -115,7 +129,7 @@ router-markers: final
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
-	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench gated-reads handoff-report
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench gated-reads handoff-report view-corners
 	$(MAKE) --no-print-directory loop-slack
 
 # CRITICAL LOOPS
@@ -133,7 +147,7 @@ loop-slack:
 # The function checks, then the flow at full size to the final layout with
 # the early check on the placed layout, the floorplan and scan check, the
 # routed layout's checks, equivalence, the scan shift, the four-state reset
-# check and the hand-off cell report.
-ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report
+# check, the hand-off cell report and the timing views' corner order.
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners
 
 FORCE:

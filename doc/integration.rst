@@ -76,6 +76,16 @@ a whole run fails when they part. The copies now in ``views/`` come from the
 r16 layout of release 1.1, with 534 rows, the dequeue pins on the notch's
 inner edges and the register-file clock gates.
 
+Each timing view is written in a session of its own with one corner's
+libraries loaded, from constraints without ``set_driving_cell``. A view
+written with several corners loaded takes the slow corner's clock-to-output
+at the fast corner, which hides hold misses at the chip's top.
+``make view-corners`` fails on such a view: every clock-to-output arc must be
+faster at FF than at TT, and at TT than at SS. On the committed views of the
+r16 layout it passes for the 84 output pins with clock arcs, whose least
+clock-to-output at FF is 0.51 to 0.57 of that at SS (184 ps against 359 ps
+on ``ahb_hreadyout``).
+
 
 Outline, pins and layers
 ========================
