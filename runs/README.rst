@@ -201,6 +201,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.3% routed
      - `r17_release_signoff.rst`_
+   * - r19
+     - fa66feb (release 1.1 and documents)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       with the sign-off command 1.6d; the notch markers checked again
+     - +14.8 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - 8
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.3% routed
+     - `r19_release_recheck.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -216,3 +227,4 @@ stands beside this table.
 .. _r13_release_signoff.rst: r13_release_signoff.rst
 .. _r16_register_file_gating.rst: r16_register_file_gating.rst
 .. _r17_release_signoff.rst: r17_release_signoff.rst
+.. _r19_release_recheck.rst: r19_release_recheck.rst
