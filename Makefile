@@ -80,6 +80,7 @@ early: $(FLOW_RESULTS)/3_place.def
 	signoff run $(SIGNOFF_CONFIG) --early $< --out build/signoff/early
 
 include verify.mk
+include eco/eco.mk
 
 # ROUTED LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros,
@@ -124,13 +125,15 @@ view-corners:
 
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
-# run in both modes, and our own scripts for what it does not measure.
+# run in both modes, and our own scripts for what it does not measure, for
+# the frozen release 1.1 and then for release 1.2's ECO.
 .PHONY: signoff
 
 signoff: handoff
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/$(TOP)
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench gated-reads handoff-report view-corners
 	$(MAKE) --no-print-directory loop-slack
+	$(MAKE) --no-print-directory eco-signoff
 
 # CRITICAL LOOPS
 # The worst setup slack of each critical loop, read from the last whole
@@ -138,16 +141,20 @@ signoff: handoff
 # refuse a table without setup rows.
 .PHONY: loop-slack
 
+LOOP_SLACK_TABLE ?= build/signoff/$(TOP)/timing/func/SS/sta.tsv
+
 loop-slack:
 	! $(PYTHON) scripts/loop_slack.py tests/cases/loop_slack_hold_only.tsv > build/signoff/loop_slack_bad.txt
 	grep '^FAIL inputs: no setup slack rows' build/signoff/loop_slack_bad.txt
-	$(PYTHON) scripts/loop_slack.py build/signoff/$(TOP)/timing/func/SS/sta.tsv
+	$(PYTHON) scripts/loop_slack.py $(LOOP_SLACK_TABLE)
 
 # CONTINUOUS INTEGRATION
 # The function checks, then the flow at full size to the final layout with
 # the early check on the placed layout, the floorplan and scan check, the
 # routed layout's checks, equivalence, the scan shift, the four-state reset
-# check, the hand-off cell report and the timing views' corner order.
-ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners
+# check, the hand-off cell report and the timing views' corner order. Then
+# release 1.2's ECO on that layout through detailed routing, its bench, and
+# its own checks with equivalence to the patched RTL.
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci
 
 FORCE:
