@@ -26,8 +26,12 @@ ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(*(f for f in json.
 # PATCHED SOURCES
 eco-source: $(ECO_SOURCE)/design.json
 
+# The frozen sources by name, since the checks below run with RTL_FILES set
+# to the patched copy.
+ECO_FROZEN_RTL = rtl/pifo_pkg.sv $(filter-out rtl/pifo_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
 $(ECO_DIR)/source.sha256: FORCE
-	$(call stamp,$@,$(RTL_FILES) tb/batik_pifo_tb.sv design.json $(ECO_PATCH),)
+	$(call stamp,$@,$(ECO_FROZEN_RTL) tb/batik_pifo_tb.sv design.json $(ECO_PATCH),)
 
 $(ECO_SOURCE)/design.json: $(ECO_DIR)/source.sha256
 	rm -rf $(ECO_SOURCE)
@@ -165,7 +169,11 @@ eco-bench: $(ECO_SOURCE)/design.json
 # patched RTL. The release 1.1 flow's own stages are left alone: the
 # floorplan and marker checks read the ECO's files directly, after their
 # targets for release 1.1 have been seen to fail on planted faults.
+# The equivalence job for the ECO takes no hints from synthesis: they name
+# nine registers by the patched netlist's register kinds, where the routed
+# database keeps the frozen names.
 ECO_VERIFY = VERIFY_DIR=$(ECO_DIR)/verify VERIFY_DEF=$(ECO_RESULTS)/final.def \
+	EQUIVALENCE_TEMPLATE=tools/equivalence_eco.yaml XCHECK_FAULT_RTL=$(ECO_SOURCE)/rtl/pifo_enqueue_port.sv \
 	RTL_FILES="$(ECO_RTL_FILES)" NETLIST=$(ECO_NETLIST) SYNTH_DIR=$(ECO_SYNTH_DIR) \
 	HANDOFF_REPORT=$(ECO_DIR)/verify/handoff HANDOFF_NETLIST="$(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/final.def"
 
