@@ -408,3 +408,31 @@ diff -ruN a/rtl/pifo_scrub_monitor.sv b/rtl/pifo_scrub_monitor.sv
 +  assign overrun = distance[RECORD_BITS-1];
 +
 +endmodule
+diff -ruN a/tb/batik_pifo_tb.sv b/tb/batik_pifo_tb.sv
+--- a/tb/batik_pifo_tb.sv
++++ b/tb/batik_pifo_tb.sv
+@@ -19,6 +19,7 @@
+   localparam logic [11:0] ADDRESS_WEIGHT = 12'h010;
+   localparam logic [11:0] ADDRESS_OCCUPANCY = 12'h014;
+   localparam logic [11:0] ADDRESS_VIRTUAL_TIME = 12'h018;
++  localparam logic [11:0] ADDRESS_SCRUB_STATUS = 12'h01C;
+   localparam logic [31:0] ID_VALUE = 32'h5049_4608;
+ 
+   // CLOCKS AND RESETS
+@@ -1148,6 +1149,7 @@
+     expect_register(ADDRESS_WEIGHT, 32'd256, "WEIGHT of flow 0");
+     expect_register(ADDRESS_OCCUPANCY, 32'd0, "OCCUPANCY");
+     expect_register(ADDRESS_VIRTUAL_TIME, 32'd0, "VIRTUAL_TIME");
++    expect_register(ADDRESS_SCRUB_STATUS, 32'd0, "SCRUB_STATUS");
+     expect_weight(4095, 256);
+ 
+     // reserved bits and read-only registers
+@@ -1183,7 +1185,7 @@
+     expect_register(ADDRESS_SHIFT, 32'd5, "SHIFT after refused writes");
+     for (int offset = 0; offset < 8; offset++) begin
+       logic [11:0] address;
+-      address = offset == 0 ? 12'h01C : offset == 1 ? 12'h002 : offset == 2 ? 12'h00D : offset == 3 ? 12'h100 : offset == 4 ? 12'hFFC : offset == 5 ? 12'h80C : offset == 6 ? 12'h020 : 12'h40C;
++      address = offset == 0 ? 12'h024 : offset == 1 ? 12'h002 : offset == 2 ? 12'h00D : offset == 3 ? 12'h100 : offset == 4 ? 12'hFFC : offset == 5 ? 12'h80C : offset == 6 ? 12'h020 : 12'h40C;
+       ahb_access(1'b1, address, 32'h7, random_waits(), value, error, aborted);
+       if (!error) fail($sformatf("write to 0x%03h not answered ERROR", address));
+       ahb_access(1'b0, address, 32'h0, random_waits(), value, error, aborted);
