@@ -268,3 +268,163 @@ The runs named below are the testbench's ``+test=`` runs.
        sign-off slack in both modes, setup +14.8 ps and hold +12.5 ps, with
        the level-3 loop at +25.9 ps and the refill chain at +55.4 ps
        (run r16)
+
+
+Release 1.2
+===========
+
+Release 1.2 adds the sticky scrub overrun flag, LATE in SCRUB_STATUS, to
+release 1.1 as a functional ECO on its routed database (*Batik-PIFO
+specification*, section Scrub overrun). Rows E1 to E5 are faults of the flag
+as first drawn up, each shown with a failing case. Rows E6 to E10 are the
+points where the design as built takes another form, each with the case that
+form avoids or the reason it is equivalent. Their severity is that of the
+fault avoided, marked as such, or low where the form is only equivalent.
+
+The runs ``e1``, ``e3``, ``clear`` and ``resets`` are ``+test=`` runs of the
+overrun bench ``batik_pifo_overrun_tb``. The other rows name the sign-off's
+checks, our own scripts or the timing report of the ECO's sign-off run. Each
+row names the run that covers it, and no result is given here until that run
+has been made on release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - V stays at 65,537 for two passes, so flow f's tag of 1, exactly 2^16
+       behind, is left unwritten. In the next pass V moves 131,071 to
+       196,608, inside the bound of release 1.1, and no event is raised. An
+       enqueue of f reads the tag 1, stale as it should be, and waits in the
+       table stage behind flow g, which fails the window. Dequeues stop, the
+       scrub finishes two passes and both V records reach 196,608, while the
+       stage's copy still holds 1. An extract moves V by 2, f's finish stage
+       reads d = 65,535 and takes the tag as live (F = 1 + inc), and LATE
+       stays 0. The bound of release 1.1, between two visits of a row, misses
+       this case.
+     - high
+     - The bound runs from the last visit of the row before the read to the
+       cycle of use. A third V record is kept. At each pass end the
+       rank-unit entries that hold tags are marked, the commit of word 127
+       waits until the marks clear, and V is compared with the older record
+       while marks remain (*Batik-PIFO specification*, sections Scrub and
+       Scrub overrun).
+     - ``e1``, this sequence and then a SCRUB_STATUS read that must return
+       LATE = 1. From 65,537 the move of 131,071 lies in the band of row E10
+       and sets LATE by itself. The marks are shown only by a variant in
+       which V moves less than 2^17 - 4,095 between the row's last visit and
+       the pass end before the read, f waits across the next pass end, and
+       the step after the wait takes the total past 2^17.
+   * - E2
+     - The new flops were joined to the nearest chain. About 40 new core
+       flops, all in the rank unit and the core access, made one or two
+       chains 19 to 39 flops longer. The routed floorplan check holds the 16
+       core chains within one flop of each other (248 and 249 at release
+       1.1) and fails.
+     - high
+     - The new core flops are spread over the 16 chains, the shorter chains
+       taking one more, and each joins its chain at the chain's nearest
+       point.
+     - the routed floorplan check (``make check-floorplan-routed``) and the
+       scan shift simulation (``make scan-sim``) on the ECO's netlist
+   * - E3
+     - A widened register had its new bit clocked from a leaf buffer of the
+       tree. ``target`` in the core access loads through the copy gate and
+       ``request_target`` in the register block through the payload gate, so
+       a third bit on the tree loads in every cycle. After a core reset a
+       VIRTUAL_TIME read (011) waits for the sweep and a fabric reset drops
+       it. A SCRUB_STATUS read then loads a new payload, and the core's copy
+       of the dropped read takes the new upper bit. That code neither
+       finishes nor asks for the weight port, and ``ahb_hreadyout`` stays low
+       until the next reset. Equivalence with the resynthesized RTL fails on
+       the bit, and the crossings check loses its qualified capture.
+     - high
+     - A new bit of a gated register is clocked by that register's gate
+       (``target[2]`` by the copy gate, ``request_target[2]`` by the payload
+       gate). The V records load only at a pass end.
+     - the sign-off's equivalence and crossings checks on the ECO's netlist,
+       and ``e3`` (a fabric reset during a core read, then a SCRUB_STATUS
+       read)
+   * - E4
+     - LATE was cleared by a read. A fabric reset that drops the request
+       while the core serves a SCRUB_STATUS read makes the core finish the
+       access without an acknowledge. One that comes after the acknowledge
+       but before the register block samples it ends the transfer with no
+       response. Either way LATE is cleared unseen, although a fabric reset
+       must leave it.
+     - medium
+     - LATE is write-1-to-clear and a read has no side effect. An event in
+       the cycle of a clearing write leaves LATE set (*Batik-PIFO
+       interface*, section Where requests meet).
+     - ``clear``, ``resets``
+   * - E5
+     - The sign-off's frozen placement check fails on the ECO's own edits.
+       Rebuilt cones leave swept gates behind and legalization moves resized
+       cells, while only added sinks and removed fill were excepted.
+     - low
+     - Cones are edited at the inputs of the registers that they feed, and
+       every removed or moved cell of the starting database is listed under
+       ``except`` with its reason.
+     - the sign-off's frozen check on the ECO configuration
+   * - E6
+     - The marks are a 3-bit count (``marked``) rather than a bit on each of
+       the five entries. Entries leave the rank unit in order, so the marked
+       ones are always the oldest and the count equals the number of marks
+       still set. A departure is seen a cycle late, so the count can clear a
+       cycle after the last marked entry has left. That keeps the older
+       reference and the hold on word 127 one cycle longer, which can raise
+       an event sooner but never misses one. The count reads only the
+       stages' valid bits and leaves their stall and forwarding logic alone.
+     - low
+     - the count in ``u_rank.u_monitor``, loaded at each pass end
+     - ``e1`` with the variant of row E1
+   * - E7
+     - The pass end is taken from the pointer stepping from 127 to 0, in the
+       cycle after the commit of word 127, and the record takes V of that
+       cycle. No visit of the new pass is compared before that cycle and V
+       never moves back, so the record is still at most V at every visit of
+       its pass.
+     - low
+     - ``pass_end`` from ``pointer_last`` and the pointer, both registers
+     - ``e1``
+   * - E8
+     - The hold acts on the registered compare of a read of word 127
+       (``scrub_data_q``) rather than on the write-port logic, where it
+       would sit on the scrub compare path into ``write_flast_enable``, the
+       block's worst path at +14.8 ps in release 1.1. A read that is not
+       compared cannot commit, so the pointer stays at 127 and the word is
+       read again, as after a dropped write. The term comes from registers
+       alone.
+     - high (missed target, avoided)
+     - ``hold_last_word`` at the input of ``scrub_data_q``
+     - the slack of that path in the routed timing report of the ECO's
+       sign-off run, and ``e1``
+   * - E9
+     - SCRUB_STATUS is sent to the core as 110 rather than 100. With 100 the
+       core decodes the low bits 00 as SHIFT, so a write of 1 that clears
+       LATE would also write 1 into SHIFT. With 110 the low bits are
+       OCCUPANCY's, a read with no write action that finishes at once, so
+       the ECO changes only the read data.
+     - medium (avoided)
+     - ``access_target[2]`` marks SCRUB_STATUS and sets bit 1 with it
+     - ``clear``, which must read SHIFT back unchanged after its clearing
+       writes, and the sign-off's equivalence check
+   * - E10
+     - The records keep V[17:12], 6 bits each, rather than all of V. The top
+       bit of the 6-bit difference is the event, so it is raised for every
+       distance of 2^17 or more, can be raised from 2^17 - 4,095 and never
+       below. An early event sets the flag sooner and misses nothing, and
+       the difference cannot wrap past the bound unseen, since V moves by
+       less than 2^17 a cycle. The ECO adds 29 flops, 27 on ``core_clk``
+       (``pointer_last`` 1, ``entries_q`` 3, ``marked`` 3, records 18, LATE
+       1, ``target[2]`` 1) and 2 on ``fabric_clk`` (``access_target[2]``,
+       ``request_target[2]``), where whole records would add 36 more.
+     - low
+     - records of V[17:12] in ``u_rank.u_monitor``
+     - the sign-off's equivalence check and ``e1``, and the runs of row E2
+       for the flops

@@ -304,20 +304,28 @@ placement. The scan flops have only an inverting output, so a chain may
 invert. ``make scan-sim`` traces every chain in the routed netlist and
 shifts a pattern through all of them.
 
+Release 1.2 adds the SCRUB_STATUS register (*Batik-PIFO interface*, section
+Registers) and 29 flops. The 27 on ``core_clk`` are spread over the 16 core
+chains, the shorter chains taking one more, and each joins its chain at the
+link nearest to it. The 2 on ``fabric_clk`` join the fabric chain.
+
 .. list-table::
    :header-rows: 1
 
    * - Chains
      - Clock
      - Ports
-     - Flops (r16 layout)
+     - Flops, release 1.2 (ECO, r20)
+     - Flops, release 1.1 (r16)
    * - 0 to 15
      - ``core_clk``
      - ``scan_in[15:0]`` to ``scan_out[15:0]``
+     - 250 in eight chains, 251 in the other eight
      - 248 in three chains, 249 in the other 13
    * - 16
      - ``fabric_clk``
      - ``scan_in[16]`` to ``scan_out[16]``
+     - 89
      - 87
 
 .. list-table::

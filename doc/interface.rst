@@ -321,14 +321,28 @@ words. Reserved bits read 0 and writes to them are ignored.
      - 0x00000 (core reset)
      - core
      - [17:0] virtual time V
+   * - 0x01C
+     - SCRUB_STATUS
+     - R/W1C
+     - 0x0 (core reset)
+     - core
+     - [0] LATE, set by a scrub overrun, cleared by writing 1
 
 A core reset leaves ID, STATUS and FLOW_SELECT alone, and a fabric reset
-leaves SHIFT, WEIGHT, OCCUPANCY and VIRTUAL_TIME alone.
+leaves SHIFT, WEIGHT, OCCUPANCY, VIRTUAL_TIME and SCRUB_STATUS alone.
 
 The finish-time increment of a packet is
 ``clamp((len * winv) >> SHIFT, 1, 65535)``, so a WEIGHT of 0 gives the
-smallest increment, 1. OCCUPANCY and VIRTUAL_TIME are read at one core cycle
-while the core serves the access, and they move on with traffic.
+smallest increment, 1. OCCUPANCY, VIRTUAL_TIME and SCRUB_STATUS are read at
+one core cycle while the core serves the access, and they move on with
+traffic.
+
+LATE is set by every scrub overrun event (*Batik-PIFO specification*,
+section Scrub overrun) and stays set until a write with bit 0 set clears
+it. Writing 0 changes nothing and a read has no
+side effect. The event repeats in every cycle while its condition holds,
+which can last until the next pass end, so a clearing write sticks only once
+the condition has passed.
 
 
 AHB-Lite behaviour
@@ -340,9 +354,10 @@ OKAY with no wait state. There is no burst port, and a SEQ transfer is served
 like a NONSEQ one.
 
 - Only word accesses are served (``ahb_hsize`` = 2).
-- The seven offsets of the map are decoded from ``ahb_haddr[11:0]``. Every
+- The eight offsets of the map are decoded from ``ahb_haddr[11:0]``. Every
   other address, including one with ``ahb_haddr[1:0]`` not 0, is unmapped.
-- SHIFT, WEIGHT and reads of OCCUPANCY and VIRTUAL_TIME are core accesses.
+- SHIFT, WEIGHT, SCRUB_STATUS and reads of OCCUPANCY and VIRTUAL_TIME are
+  core accesses.
   ``ahb_hreadyout`` is low in the data phase until the core acknowledges,
   at least two wait states. The number of wait states is not fixed, and the
   testbench must accept any number.
@@ -379,8 +394,8 @@ Every access ends in one of these ways:
        answer normally.
    * - ``core_rst_n`` falls while a core access waits
      - ERROR, or OKAY when the acknowledge was seen first. ERROR wins a tie.
-       Any effect of the access is wiped by the reset (SHIFT = 8 and the
-       table sweep).
+       Any effect of the access is wiped by the reset (SHIFT = 8, LATE = 0
+       and the table sweep).
    * - core access in the first cycle after the core reset ends
      - ERROR, because STATUS.CORE_RESET still reads 1 (section Resets). Once
        it reads 0, core accesses wait out the table sweep and end OKAY.
@@ -408,10 +423,11 @@ is on the bus at a time, so core accesses never overlap.
   core reset state are both low. When the core reset state is high instead,
   the access gets ERROR and no request is made.
 - The core copies the payload once, when it first sees the request, and
-  serves it once the table sweep is over. SHIFT, OCCUPANCY and VIRTUAL_TIME
-  are served at once and WEIGHT through the rank unit's weight port. The core
-  then raises the acknowledge until the request drops. Its read-data flops
-  have no reset and are stable while the acknowledge is high.
+  serves it once the table sweep is over. SHIFT, OCCUPANCY, VIRTUAL_TIME and
+  SCRUB_STATUS are served at once and WEIGHT through the rank unit's weight
+  port. The core then raises the acknowledge until the request drops. Its
+  read-data flops have no reset and are stable while the acknowledge is
+  high.
 - The three synchronizers (request into the core, acknowledge and core reset
   state into the fabric) reset to 1. The request synchronizer's reset value
   keeps a short core reset from serving a request raised before it.
@@ -472,7 +488,23 @@ Write then read of one register
   A read that follows a write to the same register returns the written value,
   even when its address phase overlaps the write's data phase. A WEIGHT access
   uses the FLOW_SELECT of every earlier write, including one directly before
-  it.
+  it. SCRUB_STATUS is the exception: a read after a clearing write returns
+  LATE as it stands when the read is served.
+
+Scrub overrun and a clearing write in one cycle
+  When the core serves a write of 1 to SCRUB_STATUS in a cycle with an
+  overrun event, LATE stays set. A read served in such a cycle returns the
+  value before the event, and a later read returns 1.
+
+Reset during a SCRUB_STATUS access
+  A fabric reset gives the access no response. If the core has copied the
+  payload it serves the access exactly once, without an acknowledge when the
+  request has dropped first, and otherwise it never serves it, as for every
+  core register. A read leaves LATE unchanged either way. A clearing write
+  takes effect only when the core copied it, so LATE must be read again
+  after the reset. A core reset during the access gives ERROR, or OKAY when
+  the acknowledge was seen first, as for the other core registers, and LATE
+  is 0 after it.
 
 Flows that share a table word
   Flows f and f ^ 16 share a word of the flow table. A read that meets a write
@@ -520,9 +552,9 @@ Core reset alone
   for 16 core cycles and the synchronizer has passed that on, within 12
   ``fabric_clk`` edges after ``core_rst_n`` rises. Core accesses meanwhile
   answer as given in section AHB-Lite behaviour.
-- After release, SHIFT is 8, every flow's WEIGHT is 256, and OCCUPANCY and
-  VIRTUAL_TIME are 0. ``enq_ready`` rises when the sweep ends (see Enqueue)
-  and ``deq_req_ready`` after the first insert is granted. With the reset
+- After release, SHIFT is 8, every flow's WEIGHT is 256, and OCCUPANCY,
+  VIRTUAL_TIME and LATE are 0. ``enq_ready`` rises when the sweep ends (see
+  Enqueue) and ``deq_req_ready`` after the first insert is granted. With the reset
   values, the first enqueue of any flow before the first extract gets rank
   ``max(len, 1)``.
 - The fabric domain runs throughout. ID, STATUS and FLOW_SELECT answer
@@ -535,8 +567,8 @@ Fabric reset alone
   low. A transfer in progress is dropped with no response.
 - FLOW_SELECT is 0 after the reset, and STATUS.CORE_RESET reads 1 for the
   first two ``fabric_clk`` cycles after it.
-- The core keeps scheduling with the SHIFT and weights it holds. The enqueue
-  and dequeue ports see nothing of the reset.
+- The core keeps scheduling with the SHIFT and weights it holds, and keeps
+  LATE. The enqueue and dequeue ports see nothing of the reset.
 - A core access in flight is completed by the core exactly once, with its
   own copy of the payload, or not at all, and never against another flow or
   register. A weight write in flight either sets the selected flow's weight
@@ -560,7 +592,8 @@ First cycle after a reset
 - After a core reset, ``enq_ready`` and ``deq_req_ready`` are low in the first
   cycle, so no transfer is taken. An AHB core access in the first cycle
   answers ERROR, since STATUS.CORE_RESET still reads 1. Once it reads 0, a
-  core access waits for the sweep and ends OKAY.
+  core access waits for the sweep and ends OKAY. A SCRUB_STATUS read served
+  at the end of the sweep returns 0, since V cannot move before then.
 - After a fabric reset, ID, STATUS and FLOW_SELECT are served at once in the
   first cycle after release, though STATUS.CORE_RESET can still read 1 (see
   Fabric reset alone). A core access then waits until the synchronized

@@ -17,6 +17,11 @@ operation a cycle gives at 1.1 GHz.
 
 Ports, handshakes and registers are specified in *Batik-PIFO interface*.
 
+This specification describes release 1.2, which adds a sticky scrub overrun
+flag (section Scrub overrun) to release 1.1, its frozen base, by a
+functional ECO on the routed database of 1.1. Figures that name a run come
+from release 1.1.
+
 
 Function
 ========
@@ -279,8 +284,8 @@ Units
      - ``u_rank``
      - core
      - flow table (``u_table``), two-entry table stage, operand register, two-stage 14 x 14
-       multiply, finish stage, write-back registers, V, scrub, reset sweep,
-       weight port
+       multiply, finish stage, write-back registers, V, scrub, scrub overrun
+       monitor (``u_monitor``), reset sweep, weight port
    * - operation arbiter
      - ``u_arbiter``
      - core
@@ -299,8 +304,8 @@ Units
    * - core access
      - ``u_core_access``
      - core
-     - core side of the crossings, payload copy, reset state, SHIFT, access
-       to OCCUPANCY, VIRTUAL_TIME and WEIGHT
+     - core side of the crossings, payload copy, reset state, SHIFT,
+       SCRUB_STATUS, access to OCCUPANCY, VIRTUAL_TIME and WEIGHT
    * - register block
      - ``u_regs``
      - fabric
@@ -561,25 +566,37 @@ it. Rewriting it would change no result and would clock a table bank's write
 port in nearly every scrub commit on a busy port, since every idle flow's
 tag falls behind V as soon as V moves.
 
-Scrub writes need no forwarding. An enqueue in flight that read a tag that was
-not live computes F = V + inc, which is what it would compute from the
-scrubbed tag.
+Scrub writes are not forwarded to the rank unit's stages. An enqueue in
+flight that read a tag that was not live computes F = V + inc, which is what
+it would compute from the scrubbed tag, as long as its copy still reads as
+not live when the finish stage uses it.
 
 After a visit, every tag of the row is live, equal to V, or at most 2^16
-behind V. If V then moves on by A before the next visit, a tag that was b0
-behind lies ``b0 + A`` behind V and reads as ``d = 2^18 - b0 - A``. That is
-stale, as it should be, while ``b0 + A <= 3 x 2^16``. A tag written at the
-visit has b0 = 0 and a live one becomes stale only once V passes it, so the
-binding case is an unwritten tag with b0 up to 2^16, and every tag is read
-correctly as long as V advances at most 2^17 = 131,072 between two visits of
-its row.
+behind V. If V then moves on by A, a tag that was b0 behind lies ``b0 + A``
+behind V and reads as ``d = 2^18 - b0 - A``. That is stale, as it should be,
+while ``b0 + A <= 3 x 2^16``. A tag written at the visit has b0 = 0 and a
+live one becomes stale only once V passes it, so the binding case is an
+unwritten tag with b0 up to 2^16.
+
+A tag is read from the table a few cycles before the finish stage uses it.
+Its copy in the table stage, the operand register or a multiply stage keeps
+the b0 of the row's last visit before the read, even when the scrub visits
+the row again meanwhile. Every tag is therefore read correctly as long as V
+advances at most 2^17 = 131,072 from the last visit of its row before the
+read to the cycle in which the finish stage uses it. The span between two
+visits of a row, which release 1.1 bounded, is not enough (item E1 in
+*Batik-PIFO design review*). There a tag 2^16 behind V at its last visit is
+read after V has moved 131,071, waits in the table stage while the scrub
+rewrites its row, and is used after V has moved 2 more.
 
 At the default weights (winv / 2^SHIFT = 1) V advances about as fast as the
 bytes served, about 45 a core cycle at the 400GbE line rate. A pass takes
 about 256 cycles at the full operation rate, since about every other cycle
 carries an enqueue read then, so V moves about 11,600 in a pass, 11 times
-inside the bound. A weight scale winv / 2^SHIFT above about 11 on a single
-backlogged flow can exceed it, with the bounded harm below.
+inside the bound. The time of use adds the rank unit's wait, about six
+cycles (270 of V) when nothing stalls, so a weight scale winv / 2^SHIFT
+above about 11 (131,072 / 11,870) on a single backlogged flow can exceed the
+bound, with the bounded harm below.
 
 When a tag is misread it appears ``d = 2^18 - b0 - A`` ahead of V, with
 ``0 < d < 2^16``, and F = V + d + inc. The harm is bounded:
@@ -593,6 +610,77 @@ When a tag is misread it appears ``d = 2^18 - b0 - A`` ahead of V, with
 - The flow has no entry in the tree, since its last rank is more than
   3 x 2^16 behind V and so not live. None of its packets can be reordered,
   and nothing deadlocks.
+
+Scrub overrun
+-------------
+
+The rank unit cannot tell when a tag is misread. A monitor
+(``u_rank.u_monitor``) therefore watches the bound and sets LATE in
+SCRUB_STATUS (*Batik-PIFO interface*, section Registers) whenever V may have
+moved 2^17 or more since the last visit of a row whose tag is in use. The
+flag changes nothing in the scheduling.
+
+A pass ends when word 127 commits. The scrub pointer steps from 127 to 0
+only at that commit, so the pass end (``pass_end``) is seen in the cycle
+after it. The monitor keeps:
+
+- three records of V[17:12], taken at the last three pass ends from V of the
+  ``pass_end`` cycle: ``record[0]`` at the start of the current pass,
+  ``record[1]`` at the start of the previous one and ``record[2]`` at the
+  one before. The core reset clears them, as it clears V.
+- the count ``marked`` of the entries that held a tag at the last pass end.
+  These are the two table-stage entries, the operand register and multiply
+  stages 1 and 2, at most five. The count loads at each pass end and steps
+  down by one for every entry that leaves the finish stage, one cycle after
+  it leaves. Entries leave in order, so the marked ones are the oldest.
+
+While ``marked`` is not 0, a scrub read of word 127 is not compared, so it
+cannot commit and the pass cannot end. The word is read again at the next
+free read cycle, so the pass end waits for the marked entries, a few cycles
+when nothing stalls. The reference is ``record[2]`` while marked entries
+remain and ``record[1]`` otherwise. An event is raised in every cycle in
+which the 6-bit difference ``V[17:12] - reference`` (mod 64) is 32 or more,
+and LATE is set at the next edge. With R the value of V at the reference pass end, an
+event is raised for every ``V - R >= 2^17``, can be raised from
+``V - R = 2^17 - 4,095`` and is never raised below that.
+
+The reference is never after the last visit of a row whose tag is in use:
+
+- The first read of a pass is compared in the ``pass_end`` cycle at the
+  earliest, and V never moves back, so every visit of a pass sees V at or
+  after the pass's record.
+- A tag read in the current pass comes from a row last visited in this pass
+  or in the previous one, which began at ``record[1]``.
+- A marked entry read its tag before the last pass end, so its row was last
+  visited no earlier than ``record[2]``. The hold on word 127 keeps every
+  marked entry from outliving a second pass end.
+
+The difference cannot wrap past the bound unseen. V moves by less than 2^17
+a cycle, so the difference moves by at most 32 a cycle and cannot pass from
+below 32 to 64 or more between two cycles. A change of reference, at a pass
+end or when the marks clear, goes to the same or a later record and only
+lowers it.
+
+The monitor cannot tell which rows the current pass has visited, so it
+measures from the start of the previous pass and sees up to two passes plus
+the rank unit's wait. On a single backlogged flow with weight scale
+s = winv / 2^SHIFT, V moves about 45 s a core cycle at the line rate, and
+LATE is set once two passes and the wait reach 2^17 - 4,095 of V:
+
+- At the full operation rate a pass takes about 256 cycles, so two passes
+  and the wait are 2 x 11,600 + 270 = 23,470 of V at s = 1. LATE can be set
+  from s of about 5.4 (126,977 / 23,470) and is always set from about 5.6.
+- With 1,500-byte frames a pass takes about 140 cycles, since enqueue reads
+  take fewer cycles, and the flag starts at about s = 10. The overrun
+  bench's run ``backlog`` drives one flow so: s = 8 left LATE at 0 over 80
+  packets, and s = 14 set it 228 cycles into the backlog (r20).
+
+Every misread is flagged, and on a steady port the flag comes at about half
+the scale at which a tag can be misread (about 11 at the full operation
+rate, section Scrub). A longer wait in the rank unit, such as a request held
+at the window across a pass end, adds its own movement of V. While the
+condition lasts the event recurs in every cycle, so a clearing write takes
+effect only once the records have moved on.
 
 Core reset sweep
 ----------------
