@@ -14,7 +14,7 @@ ECO_EDITS     = $(ECO_DIR)/edits.tcl
 ECO_START     = build/flow/results
 ECO_CONFIG    = signoff/$(TOP)_eco.toml
 ECO_BENCH     = eco/tb/batik_pifo_overrun_tb.sv
-ECO_RUNS      = e1 e1_edge workload backlog clear e3 resets first_access map
+ECO_RUNS      = e1 e1_edge workload backlog clear clear_race e3 resets first_access map
 
 # The patched RTL in the order of the design list, which the patch extends.
 ECO_RTL_FILES = $(shell $(PYTHON) -c 'import json, sys; print(*(f for f in json.load(open(sys.argv[1]))["files"]))' \

@@ -50,7 +50,7 @@ plusargs = ["+test=unwritten", "+test=rewritten", "+test=misread", "+test=bounds
 top = "batik_pifo_overrun_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/models/fakeregfile_32x46.sv",
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "eco/tb/batik_pifo_overrun_tb.sv"]
-plusargs = ["+test=e1", "+test=e1_edge", "+test=workload", "+test=backlog", "+test=clear", "+test=e3", "+test=resets",
+plusargs = ["+test=e1", "+test=e1_edge", "+test=workload", "+test=backlog", "+test=clear", "+test=clear_race", "+test=e3", "+test=resets",
             "+test=first_access", "+test=map"]
 # HAND-OFF VIEWS
 # The committed abstract, timing views and pin tables equal the ones that
