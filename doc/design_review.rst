@@ -281,11 +281,10 @@ points where the design as built takes another form, each with the case that
 form avoids or the reason it is equivalent. Their severity is that of the
 fault avoided, marked as such, or low where the form is only equivalent.
 
-The runs ``e1``, ``e3``, ``clear`` and ``resets`` are ``+test=`` runs of the
-overrun bench ``batik_pifo_overrun_tb``. The other rows name the sign-off's
-checks, our own scripts or the timing report of the ECO's sign-off run. Each
-row names the run that covers it, and no result is given here until that run
-has been made on release 1.2.
+The runs in code type are ``+test=`` runs of the overrun bench
+``batik_pifo_overrun_tb``. The other rows name the sign-off's checks, our own
+scripts or the timing report of the ECO's sign-off run. The results are
+those of run r20, the ECO on the 1.1 routed database.
 
 .. list-table::
    :header-rows: 1
@@ -314,12 +313,10 @@ has been made on release 1.2.
        waits until the marks clear, and V is compared with the older record
        while marks remain (*Batik-PIFO specification*, sections Scrub and
        Scrub overrun).
-     - ``e1``, this sequence and then a SCRUB_STATUS read that must return
-       LATE = 1. From 65,537 the move of 131,071 lies in the band of row E10
-       and sets LATE by itself. The marks are shown only by a variant in
-       which V moves less than 2^17 - 4,095 between the row's last visit and
-       the pass end before the read, f waits across the next pass end, and
-       the step after the wait takes the total past 2^17.
+     - ``e1``, this sequence, reads LATE = 1. The move of 131,071 from
+       65,537 lies in the band of row E10 and sets LATE by itself, so
+       ``e1_edge`` moves one record step less: LATE stays 0 through the move
+       and the wait and is 1 after the extract of 2. Both pass (r20).
    * - E2
      - The new flops were joined to the nearest chain. About 40 new core
        flops, all in the rank unit and the core access, made one or two
@@ -330,8 +327,9 @@ has been made on release 1.2.
      - The new core flops are spread over the 16 chains, the shorter chains
        taking one more, and each joins its chain at the chain's nearest
        point.
-     - the routed floorplan check (``make check-floorplan-routed``) and the
-       scan shift simulation (``make scan-sim``) on the ECO's netlist
+     - the routed floorplan check on the ECO's layout (core chains of 250
+       to 251 flops, fabric chain 89) and the scan shift on its netlist (17
+       chains), both pass (r20)
    * - E3
      - A widened register had its new bit clocked from a leaf buffer of the
        tree. ``target`` in the core access loads through the copy gate and
@@ -349,7 +347,10 @@ has been made on release 1.2.
        gate). The V records load only at a pass end.
      - the sign-off's equivalence and crossings checks on the ECO's netlist,
        and ``e3`` (a fabric reset during a core read, then a SCRUB_STATUS
-       read)
+       read, which ends after 36 wait states), all pass (r20). A copy with
+       ``target[2]`` loaded in every cycle passes every run of the bench:
+       the core decodes the low bits alone, so the hang cannot occur here,
+       and only the two checks would show that fault (not run on it).
    * - E4
      - LATE was cleared by a read. A fabric reset that drops the request
        while the core serves a SCRUB_STATUS read makes the core finish the
@@ -361,7 +362,9 @@ has been made on release 1.2.
      - LATE is write-1-to-clear and a read has no side effect. An event in
        the cycle of a clearing write leaves LATE set (*Batik-PIFO
        interface*, section Where requests meet).
-     - ``clear``, ``resets``
+     - ``clear``, ``resets`` and ``clear_race``, which places a read and a
+       clearing write in every core cycle around an event window and fails
+       on a copy in which the clear wins; all pass (r20)
    * - E5
      - The sign-off's frozen placement check fails on the ECO's own edits.
        Rebuilt cones leave swept gates behind and legalization moves resized
@@ -370,7 +373,8 @@ has been made on release 1.2.
      - Cones are edited at the inputs of the registers that they feed, and
        every removed or moved cell of the starting database is listed under
        ``except`` with its reason.
-     - the sign-off's frozen check on the ECO configuration
+     - the sign-off's frozen check on the ECO configuration passes, with 244
+       cells added and none removed, moved or resized (r20)
    * - E6
      - The marks are a 3-bit count (``marked``) rather than a bit on each of
        the five entries. Entries leave the rank unit in order, so the marked
@@ -382,7 +386,7 @@ has been made on release 1.2.
        stages' valid bits and leaves their stall and forwarding logic alone.
      - low
      - the count in ``u_rank.u_monitor``, loaded at each pass end
-     - ``e1`` with the variant of row E1
+     - ``e1_edge`` (r20)
    * - E7
      - The pass end is taken from the pointer stepping from 127 to 0, in the
        cycle after the commit of word 127, and the record takes V of that
@@ -391,7 +395,7 @@ has been made on release 1.2.
        its pass.
      - low
      - ``pass_end`` from ``pointer_last`` and the pointer, both registers
-     - ``e1``
+     - ``e1`` and ``e1_edge`` (r20)
    * - E8
      - The hold acts on the registered compare of a read of word 127
        (``scrub_data_q``) rather than on the write-port logic, where it
@@ -402,8 +406,9 @@ has been made on release 1.2.
        alone.
      - high (missed target, avoided)
      - ``hold_last_word`` at the input of ``scrub_data_q``
-     - the slack of that path in the routed timing report of the ECO's
-       sign-off run, and ``e1``
+     - the path stays the worst, at +14.5 ps against +14.8 ps (r20): no
+       ECO cell is on it, and its macro output net gained 0.37 fF of
+       coupling to an ECO wire routed beside it; ``e1_edge``
    * - E9
      - SCRUB_STATUS is sent to the core as 110 rather than 100. With 100 the
        core decodes the low bits 00 as SHIFT, so a write of 1 that clears
@@ -412,8 +417,8 @@ has been made on release 1.2.
        the ECO changes only the read data.
      - medium (avoided)
      - ``access_target[2]`` marks SCRUB_STATUS and sets bit 1 with it
-     - ``clear``, which must read SHIFT back unchanged after its clearing
-       writes, and the sign-off's equivalence check
+     - ``clear``, which reads SHIFT back unchanged after its clearing
+       writes, and the sign-off's equivalence check, both pass (r20)
    * - E10
      - The records keep V[17:12], 6 bits each, rather than all of V. The top
        bit of the 6-bit difference is the event, so it is raised for every
@@ -426,5 +431,6 @@ has been made on release 1.2.
        ``request_target[2]``), where whole records would add 36 more.
      - low
      - records of V[17:12] in ``u_rank.u_monitor``
-     - the sign-off's equivalence check and ``e1``, and the runs of row E2
-       for the flops
+     - the sign-off's equivalence check, ``e1`` and ``backlog`` (scale 8
+       leaves LATE at 0, scale 14 sets it), and the runs of row E2 for the
+       flops, all pass (r20)

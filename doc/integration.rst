@@ -14,8 +14,12 @@ block.
 Views
 =====
 
-``make handoff`` runs the flow to the final layout and writes the views into
-``build/handoff/``.
+The views of release 1.2 come from its ECO on the routed database of
+release 1.1. ``make eco-handoff`` runs the 1.1 flow to its final layout, the
+ECO and the final stage, and writes the views into ``build/eco/handoff/``
+(``make handoff`` writes release 1.1's into ``build/handoff/``). The ECO
+leaves the outline, the pins and the abstract as they were, and the timing
+views differ from 1.1's by the new logic alone (run r20).
 
 .. list-table::
    :header-rows: 1
@@ -62,19 +66,19 @@ Views
      - every placed instance with its cell, threshold and approval
 
 The cell report reads the routed netlist and the DEF, since taps, fill and
-decaps are placed but not in the netlist. On the r16 layout it covers 81,070
-standard cells (31,890 in the netlist, 49,180 placed only) and the 44
-macros. None is off the approved list, and SLVT is 20.1% of the netlist's
-cells and 13.4% of all placed standard cells.
+decaps are placed but not in the netlist. On the ECO's layout (r20) it
+covers 81,177 standard cells (32,134 in the netlist, 49,043 placed only) and
+the 44 macros. None is off the approved list, and SLVT is 19.9% of the
+netlist's cells and 13.4% of all placed standard cells.
 
 The abstract, the three timing views and the pin tables are also committed
 in ``views/``. Each begins with a comment line that names the step that
-wrote it, and ``make views`` copies them from ``build/handoff/``. The
+wrote it, and ``make eco-views`` copies them from ``build/eco/handoff/``. The
 sign-off command's rebuilt check holds every committed copy to the one just
 built (the abstract and the tables exactly, Liberty within 1% or 0.5 ps), so
-a whole run fails when they part. The copies now in ``views/`` come from the
-r16 layout of release 1.1, with 534 rows, the dequeue pins on the notch's
-inner edges and the register-file clock gates.
+a whole run of the ECO's configuration fails when they part. The copies now
+in ``views/`` come from the ECO's layout of release 1.2 (r20), on the 534
+rows, pins and register-file clock gates of release 1.1.
 
 Each timing view is written in a session of its own with one corner's
 libraries loaded, from constraints without ``set_driving_cell``. A view
@@ -82,8 +86,8 @@ written with several corners loaded takes the slow corner's clock-to-output
 at the fast corner, which hides hold misses at the chip's top.
 ``make view-corners`` fails on such a view: every clock-to-output arc must be
 faster at FF than at TT, and at TT than at SS. On the committed views of the
-r16 layout it passes for the 84 output pins with clock arcs, whose least
-clock-to-output at FF is 0.51 to 0.57 of that at SS (184 ps against 359 ps
+ECO's layout it passes for the 84 output pins with clock arcs, whose least
+clock-to-output at FF is 0.51 to 0.58 of that at SS (183 ps against 353 ps
 on ``ahb_hreadyout``).
 
 

@@ -1290,6 +1290,60 @@ OCCUPANCY and VIRTUAL_TIME at the end, and the drain time. It is listed as
 an extra bench in the sign-off configuration, so the sign-off's coverage and
 mutants checks run it, and ``make scrub-bench`` runs it on the RTL.
 
+Release 1.2 adds a directed bench of its own, ``batik_pifo_overrun_tb``,
+which drives the patched design by its ports and reads SCRUB_STATUS over
+AHB-Lite. It is an extra bench of the ECO's sign-off configuration, and
+``make eco-bench`` runs it on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stimulus and outcome required
+   * - ``+test=e1``
+     - the sequence of item E1 in *Batik-PIFO design review*, LATE = 1
+   * - ``+test=e1_edge``
+     - the same case one record step short of the bound, twice: LATE 0
+       through the move and a wait of 400 cycles, 1 after an extract of 2
+   * - ``+test=workload``
+     - the testbench's workload at default weights, LATE 0 at ten points
+       and at the end
+   * - ``+test=backlog``
+     - one flow at the line rate in 1,500-byte frames: scale 8 leaves LATE
+       0, scales 14 and 16,383 set it
+   * - ``+test=clear``
+     - reads and writes of 0 leave LATE, a write of 1 clears it once the
+       records have moved on, an event present at the write keeps it,
+       SHIFT unchanged
+   * - ``+test=clear_race``
+     - a read and a clearing write placed in every core cycle around one
+       event window: the last write that leaves LATE set lies as far after
+       the first read of 1 as the window's result cycles give
+   * - ``+test=e3``
+     - the sequence of item E3 after three kinds of dropped access, each
+       SCRUB_STATUS access ends OKAY within 200 fabric cycles
+   * - ``+test=resets``
+     - a core reset in traffic clears LATE, a fabric reset keeps it, also
+       when it cuts a SCRUB_STATUS read
+   * - ``+test=first_access``
+     - SCRUB_STATUS answered like SHIFT at the first edge after each reset
+   * - ``+test=map``
+     - 0x01C served as a word only, every other size and offset and the
+       unmapped words answered ERROR
+
+Of 30 faults planted by hand in copies of the patched RTL, the runs catch
+26. The four left are the new bit of ``target`` or ``request_target``
+loaded in every cycle, which this design cannot turn into a hang because
+the core decodes the low bits alone (the sign-off's equivalence and
+crossings checks are the stated cover, not run on these copies), the
+register block's status start without its ``early_access`` term, which only
+a master that starts a transfer while the slave holds HREADYOUT low shows,
+and the hold placed on word 126 instead of 127, which also stops the pass
+from ending. ``workload`` moves V about 100 times less than the bound and
+shows only that no event is false there. ``e1_edge`` and ``clear_race``
+rest on the scrub's pass timing and the crossing's round trip as they are
+today, with a margin of about 60 cycles and a sweep of 18 core cycles.
+
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
 modes, layout, the power grid and IR drop. CI runs on every landing:
@@ -1304,6 +1358,10 @@ modes, layout, the power grid and IR drop. CI runs on every landing:
 - equivalence of the routed and the synthesized netlists with the RTL
   (``make equiv``)
 - our own scripts below
+- release 1.2's ECO on that routed layout through detailed routing and the
+  final stage, the overrun bench, and the ECO's own checks below with
+  equivalence of its routed and synthesized netlists to the patched RTL
+  (``make eco-ci``)
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -1346,7 +1404,8 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   backtoback, fill_drain and workload runs. The mutants check proves the
   slot-7 mutant equivalent (``Property proved``) when its proof ends within
   the time limit, and lists it as a survivor when it does not. In run r17
-  it was set aside by the check's own rule, and in r18 it survived.
+  it was set aside by the check's own rule, and in r18 and in the ECO's run
+  r20 it survived.
 - An inverted clock pin on the read-data clock gate of the core access
   (``u_core_access.u_data_gate``) changes timing only, and no simulation
   without delays can show it. The gated clock then rises at the falling

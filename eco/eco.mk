@@ -135,20 +135,15 @@ eco-views:
 	$(MAKE) --no-print-directory HANDOFF=$(ECO_HANDOFF) views
 
 # PICTURES
-# The routed ECO as a whole, and its cells alone over the macros.
-ECO_CELLS = eco_* u_rank.u_monitor.* u_core_access.late* u_core_access.target\[2\]* \
-	u_regs.access_target\[2\]* u_regs.request_target\[2\]*
-
+# The routed ECO, with a red ring on each cell that the ECO added.
 .PHONY: eco-pictures
 
 eco-pictures: $(ECO_RESULTS)/6_final.figures
 	cd $(ECO_FLOW) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) REGFILE_VIEW=$(abspath $(REGFILE_VIEW)) \
 		DEF_FILE=$(ECO_RESULTS)/final.def IMAGE_FILE=$(abspath $(ECO_FLOW))/layout_final.png \
 		$(PICTURE_TOOL) -exit $(FLOW_SCRIPTS)/picture.tcl > picture.log 2>&1
-	cd $(ECO_FLOW) && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) REGFILE_VIEW=$(abspath $(REGFILE_VIEW)) \
-		DEF_FILE=$(ECO_RESULTS)/final.def IMAGE_FILE=$(abspath $(ECO_FLOW))/layout_eco_cells.png \
-		PICTURE_ONLY="$(ECO_CELLS)" $(PICTURE_TOOL) -exit $(abspath eco/picture.tcl) > picture_eco.log 2>&1
-	ls -l $(ECO_FLOW)/layout_final.png $(ECO_FLOW)/layout_eco_cells.png
+	$(PYTHON) scripts/mark_cells.py $(ECO_RESULTS)/final.def $(ECO_FLOW)/layout_final.png \
+		$(ECO_FLOW)/layout_eco_cells.png --added $(ECO_FLOW)/reports/eco_changes.txt
 
 # BENCH OF THE NEW FUNCTION
 # Directed runs on the patched RTL.

@@ -15,3 +15,19 @@ batik_pifo,setup_slack_ns,0.014755
 batik_pifo,synth_cells,24950
 batik_pifo,timed_endpoints,25101
 batik_pifo,wire_length_um,343386
+batik_pifo_eco,bench_cycles,25740
+batik_pifo_eco,bench_extract_latency_cycles,4
+batik_pifo_eco,bench_ops_per_kcycle,1000
+batik_pifo_eco,cell_area_um2,4420.92
+batik_pifo_eco,core_area_um2,30407.9
+batik_pifo_eco,die_area_um2,31181.8
+batik_pifo_eco,excepted_endpoints,256
+batik_pifo_eco,exceptions,18
+batik_pifo_eco,hold_slack_ns,0.012457
+batik_pifo_eco,max_delays_ns,0.9
+batik_pifo_eco,period_ns,0.909
+batik_pifo_eco,power_mw,231.891
+batik_pifo_eco,setup_slack_ns,0.014524
+batik_pifo_eco,synth_cells,24963
+batik_pifo_eco,timed_endpoints,25217
+batik_pifo_eco,wire_length_um,347633
