@@ -212,6 +212,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.3% routed
      - `r19_release_recheck.rst`_
+   * - r20
+     - 374a577 (release 1.2)
+     - the ECO on r16's routed database through the final stage and the
+       hand-off; whole sign-off of the ECO, SIGNOFF PASS
+     - +14.5 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - not reported (incremental)
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.4% routed
+     - `r20_eco.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -228,3 +239,4 @@ stands beside this table.
 .. _r16_register_file_gating.rst: r16_register_file_gating.rst
 .. _r17_release_signoff.rst: r17_release_signoff.rst
 .. _r19_release_recheck.rst: r19_release_recheck.rst
+.. _r20_eco.rst: r20_eco.rst
