@@ -223,6 +223,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.4% routed
      - `r20_eco.rst`_
+   * - r21
+     - 6f3af77 (release 1.2 and its README)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       for release 1.1 and for the ECO
+     - +14.5 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - not reported (incremental)
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.4% routed
+     - `r21_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -240,3 +251,4 @@ stands beside this table.
 .. _r17_release_signoff.rst: r17_release_signoff.rst
 .. _r19_release_recheck.rst: r19_release_recheck.rst
 .. _r20_eco.rst: r20_eco.rst
+.. _r21_release_signoff.rst: r21_release_signoff.rst
