@@ -81,7 +81,8 @@ proc resolve { ref } {
       return $net
     }
     kept {
-      set net [[[find_inst [lindex $ref 1]] findITerm D] getNet]
+      set pin [expr { [llength $ref] > 2 ? [lindex $ref 2] : "D" }]
+      set net [[[find_inst [lindex $ref 1]] findITerm $pin] getNet]
       dict set ::kept_nets [lindex $ref 1] $net
       return $net
     }
@@ -165,7 +166,7 @@ foreach entry $resolved {
   if { $cell_master eq "NULL" } {
     utl::error FLW 975 "eco: no master $master"
   }
-  set inst [odb::dbInst_create $block $cell_master $name]
+  set inst [odb::dbInst_create $block $cell_master [escaped $name]]
   foreach {pin net} $nets {
     [$inst findITerm $pin] connect $net
     touch $net
@@ -477,6 +478,15 @@ puts "eco: chain lengths [lmap chain $chains { llength $chain }]"
 
 global_connect
 save_step eco_1_edit
+
+# SPARE CELLS
+# Where the release asks for them, placed beside the edit and legalized with
+# it.
+if { [info exists ::env(ECO_SPARES)] } {
+  source $::env(ECO_SPARES)
+  global_connect
+  save_step eco_1_spares
+}
 
 # LEGALIZATION
 # Frozen cells are locked, so only the new ones move.

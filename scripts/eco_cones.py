@@ -77,24 +77,34 @@ def main():
     parser.add_argument("--kept", required=True, help="table of kept nets and the registers whose next state they are")
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the new cells' and nets' names, one for each ECO")
     args = parser.parse_args()
 
     patched = Netlist(args.patched)
     frozen = Netlist(args.frozen)
 
+    # A kept net is the next state at a register's D pin, or at the named pin
+    # of a clock gate.
     kept = {}
     for line in open(args.kept):
         line = line.split("#", 1)[0].strip()
         if line:
-            net, register = line.split()
-            kept[net] = register
+            fields = line.split()
+            if len(fields) not in (2, 3):
+                raise SystemExit(f"FAIL kept: cannot read '{line}'")
+            kept[fields[0]] = fields[1:]
     frozen_keys = {register_key(name): name for name in frozen.registers()}
-    for net, register in kept.items():
+    for net, (target, *pin) in kept.items():
         if net not in patched.driver:
             raise SystemExit(f"FAIL kept: {net} is not a net of {args.patched}")
-        if register not in frozen_keys:
-            raise SystemExit(f"FAIL kept: {register} is not a register of {args.frozen}")
-        kept[net] = frozen_keys[register]
+        if pin:
+            if target not in frozen.cells or pin[0] not in frozen.cells[target][1]:
+                raise SystemExit(f"FAIL kept: {target}/{pin[0]} is not a pin of {args.frozen}")
+            kept[net] = f"{{{target}}} {pin[0]}"
+        elif target not in frozen_keys:
+            raise SystemExit(f"FAIL kept: {target} is not a register of {args.frozen}")
+        else:
+            kept[net] = f"{{{frozen_keys[target]}}}"
     patched_regs = patched.registers()
     new_regs = sorted(name for name in patched_regs if register_key(name) not in frozen_keys)
     lost = sorted(key for key in frozen_keys if key not in {register_key(name) for name in patched_regs})
@@ -158,7 +168,7 @@ def main():
 
     def reference(net):
         if net in kept:
-            return f"kept {{{kept[net]}}}"
+            return f"kept {kept[net]}"
         source = patched.driver.get(net)
         if source is None:
             if net in patched.inputs:
@@ -172,22 +182,26 @@ def main():
             return f"new {{{new_net(net)}}}"
         if SEQUENTIAL.match(master) or MACRO.match(master):
             return f"pin {{{frozen_name(name)}}} {pin}"
-        if master.startswith("TIE"):
-            raise SystemExit(f"FAIL cones: tie cell {name} in a copied cone")
         copy(name)
         return f"new {{{new_net(net)}}}"
 
     def new_net(net):
         if net not in new_nets:
-            new_nets[net] = f"eco_net_{len(new_nets)}"
+            new_nets[net] = f"{args.prefix}_net_{len(new_nets)}"
         return new_nets[net]
 
     def copy(name):
         if name in copied:
             return
-        cell = f"eco_cell_{len(copied)}"
+        cell = f"{args.prefix}_cell_{len(copied)}"
         copied[name] = None
         master, pins = patched.cells[name]
+        # A tie cell that synthesis kept under its RTL name (the metal
+        # revision) keeps that name, so that a metal-only change finds it.
+        if master.startswith("TIE"):
+            if "." not in name or name in frozen.cells:
+                raise SystemExit(f"FAIL cones: tie cell {name} in a copied cone has no name of its own")
+            cell = name
         connections = []
         for pin, net in pins.items():
             if is_output(master, pin):
@@ -212,7 +226,8 @@ def main():
                       f"{{{reference(pins['D'])}}}\n")
         for name, entry in copied.items():
             cell, master, connections = entry
-            out.write(f"eco_logic {cell} {master} {{{' '.join(connections)}}}\n")
+            name_word = cell if re.fullmatch(r"\w+", cell) else f"{{{cell}}}"
+            out.write(f"eco_logic {name_word} {master} {{{' '.join(connections)}}}\n")
         for name, pin, ref in edits:
             out.write(f"eco_connect {{{name}}} {pin} {{{ref}}}\n")
 
