@@ -52,6 +52,21 @@ CLOCK_BUFFER = "BUFx8_ASAP7_75t_L"
 CLOCK_PINS_PER_BUFFER = 20
 REPAIR_SHARE = 0.05
 
+# SPARES
+SPARE_ROLES = {
+    "nand2_0": "NAND2x1", "nand2_1": "NAND2x1", "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
+    "inv_0": "INVx1", "inv_1": "INVx1", "aoi22": "AOI22x1", "oai22": "OAI22x1", "buf": "BUFx2", "tielo": "TIELOx1",
+}
+SPARE_FLOP_ROLES = {"flop": "SDFHx1", "xor2": "XOR2x1"}
+SPARE_UNITS = ["enqueue", "arbiter", "level1", "level2", "level3", "refill", "dequeue", "rank", "access", "regs",
+               "crossings"]
+SPARE_FABRIC_UNITS = {"regs"}
+SPARE_VT_SUFFIX = r"_ASAP7_75t_[LR]"
+SPARE_NAME = re.compile(r"spare_([a-z0-9]+)_(\d+)_([a-z0-9_]+)$")
+CLUSTER_SPAN = 10.0
+REVISION_BITS = 4
+REVISION_SPAN = 5.0
+
 PIN_GROUPS = [
     ("enqueue", r"enq_", "west", "west"),
     ("dequeue request", r"deq_req_", "notch_west", "north_beside_notch"),
@@ -619,38 +634,67 @@ def layers(design, masters, settings, report):
     report.check("supply pins", ok, f"on {sorted(supply_pins)}")
 
 
-def scan(design, masters, stage, report):
+# CONNECTIVITY
+def connections(design, masters):
     components = design["components"]
-    loads = defaultdict(list)
-    driver = {}
-    pin_net = {}
+    links = {"loads": defaultdict(list), "driver": {}, "pin_net": {}, "port_loads": defaultdict(list)}
     for net, terms in design["nets"].items():
         for component, pin in terms:
-            pin_net[(component, pin)] = net
+            links["pin_net"][(component, pin)] = net
             if component == "PIN":
+                links["port_loads"][net].append(pin)
                 continue
             direction = masters[components[component]["master"]]["pins"].get(pin, "INPUT")
             if direction == "OUTPUT":
-                driver[net] = (component, pin)
+                links["driver"][net] = (component, pin)
             else:
-                loads[net].append((component, pin))
-    port_loads = defaultdict(list)
-    for net, terms in design["nets"].items():
-        for component, pin in terms:
-            if component == "PIN":
-                port_loads[net].append(pin)
+                links["loads"][net].append((component, pin))
+    return links
 
-    flops = [name for name, c in components.items() if c["master"].startswith("SDFH")]
+
+def is_repeater(design, component):
+    return re.match(r"(BUF|INV|HB)", design["components"][component]["master"]) is not None
+
+
+def clock_port(design, links, net):
+    """The clock port whose tree drives a net, through buffers, inverters and clock gates."""
+    for _ in range(32):
+        for port in links["port_loads"][net]:
+            if port in ("core_clk", "fabric_clk"):
+                return port
+        if net not in links["driver"]:
+            return None
+        component, _ = links["driver"][net]
+        master = design["components"][component]["master"]
+        pin = "CLK" if master.startswith("ICG") else "A" if is_repeater(design, component) else None
+        if pin is None or (component, pin) not in links["pin_net"]:
+            return None
+        net = links["pin_net"][(component, pin)]
+    return None
+
+
+def is_spare(name):
+    return plain(name).startswith("spare_")
+
+
+def scan(design, masters, stage, report):
+    components = design["components"]
+    links = connections(design, masters)
+    loads, driver, pin_net, port_loads = (links[key] for key in ("loads", "driver", "pin_net", "port_loads"))
+
+    # Spare flops are tied and stand in no chain, so the chain and enable
+    # checks leave them out. Their own pins are held by the spare checks.
+    scan_flops = [name for name, c in components.items() if c["master"].startswith("SDFH")]
+    flops = [name for name in scan_flops if not is_spare(name)]
+    spare_flops = len(scan_flops) - len(flops)
+    left_out = f", {spare_flops} spare flops left out" if spare_flops else ""
     stitched = [name for name in flops if (name, "SI") in pin_net]
     if stage == "floorplan":
         report.check("scan flops", bool(flops) and not stitched,
-                     f"{len(flops)} scan flops, chains not stitched yet at the floorplan")
+                     f"{len(flops)} scan flops, chains not stitched yet at the floorplan{left_out}")
         return
     report.check("scan flops stitched", bool(flops) and len(stitched) == len(flops),
-                 f"{len(stitched)} of {len(flops)} scan flops have SI connected")
-
-    def is_repeater(component):
-        return re.match(r"(BUF|INV|HB)", components[component]["master"]) is not None
+                 f"{len(stitched)} of {len(flops)} scan flops have SI connected{left_out}")
 
     def successors(net):
         """SI pins and scan output ports reached from a net through buffers and inverters."""
@@ -658,7 +702,7 @@ def scan(design, masters, stage, report):
         for component, pin in loads[net]:
             if pin == "SI":
                 found.append(component)
-            elif is_repeater(component):
+            elif is_repeater(design, component):
                 out = pin_net.get((component, "Y"))
                 if out:
                     found.extend(successors(out))
@@ -666,21 +710,6 @@ def scan(design, masters, stage, report):
             if port.startswith("scan_out"):
                 found.append("PIN:" + port)
         return found
-
-    def clock_port(net):
-        for _ in range(32):
-            for port in port_loads[net]:
-                if port in ("core_clk", "fabric_clk"):
-                    return port
-            if net not in driver:
-                return None
-            component, _ = driver[net]
-            master = components[component]["master"]
-            pin = "CLK" if master.startswith("ICG") else "A" if is_repeater(component) else None
-            if pin is None or (component, pin) not in pin_net:
-                return None
-            net = pin_net[(component, pin)]
-        return None
 
     ports = {name: pin["net"] for name, pin in design["pins"].items()}
     chains = []
@@ -696,16 +725,19 @@ def scan(design, masters, stage, report):
             problems.append(f"chain {index} does not end on scan_out[{index}]")
         chains.append(chain)
     in_chains = [flop for chain in chains for flop in chain]
+    chained_spares = [plain(flop) for flop in in_chains if is_spare(flop)]
+    if chained_spares:
+        problems.append(f"spare flop {chained_spares[0]} stands in a chain")
     if len(set(in_chains)) != len(in_chains) or set(in_chains) != set(flops):
         problems.append(f"{len(set(in_chains))} of {len(flops)} scan flops in chains")
     report.check("scan chains", not problems,
-                 f"{CORE_CHAINS + 1} chains, scan_in[i] to scan_out[i], every scan flop once"
+                 f"{CORE_CHAINS + 1} chains, scan_in[i] to scan_out[i], every scan flop once{left_out}"
                  if not problems else problems[0])
 
     domains = []
     for index, chain in enumerate(chains):
         want = "fabric_clk" if index == CORE_CHAINS else "core_clk"
-        stray = [flop for flop in chain if clock_port(pin_net.get((flop, "CLK"), "")) != want]
+        stray = [flop for flop in chain if clock_port(design, links, pin_net.get((flop, "CLK"), "")) != want]
         if stray:
             domains.append(f"chain {index} holds {plain(stray[0])}, not on {want}")
     report.check("scan domains", not domains,
@@ -723,7 +755,7 @@ def scan(design, masters, stage, report):
     enable = ports.get("scan_en")
     direct = [c for c, pin in loads.get(enable, []) if pin == "SE" and c in flops]
     fanout = max((len(loads[net]) for net in loads
-                  if any(pin == "SE" for _, pin in loads[net]) and net != enable), default=0)
+                  if any(pin == "SE" and not is_spare(c) for c, pin in loads[net]) and net != enable), default=0)
     unreached = []
     for flop in flops:
         net = pin_net.get((flop, "SE"))
@@ -731,13 +763,288 @@ def scan(design, masters, stage, report):
             if net == enable or net is None or net not in driver:
                 break
             component, _ = driver[net]
-            net = pin_net.get((component, "A")) if is_repeater(component) else None
+            net = pin_net.get((component, "A")) if is_repeater(design, component) else None
         if net != enable:
             unreached.append(plain(flop))
     ok = not direct and not unreached and fanout <= MAX_ENABLE_FANOUT
     report.check("scan enable tree", ok,
-                 f"every SE behind buffers from scan_en, largest fanout {fanout}" if ok
+                 f"every SE behind buffers from scan_en, largest fanout {fanout}{left_out}" if ok
                  else f"{len(direct)} SE on the port, {len(unreached)} not reached, largest fanout {fanout}")
+
+
+# SPARE CELLS
+def center(component, masters):
+    x0, y0, x1, y1 = box(component, masters)
+    return (x0 + x1) / 2, (y0 + y1) / 2
+
+
+def distance(first, second):
+    return ((first[0] - second[0]) ** 2 + (first[1] - second[1]) ** 2) ** 0.5
+
+
+def spares(design, masters, settings, reach, report):
+    components = design["components"]
+    links = connections(design, masters)
+    pin_net = links["pin_net"]
+    nets = design["nets"]
+
+    def is_open(name, pin):
+        net = pin_net.get((name, pin))
+        return net is None or nets[net] == [(name, pin)]
+
+    # MIX
+    clusters = defaultdict(dict)
+    units = defaultdict(set)
+    revision = {}
+    unnamed = []
+    for name in sorted(components, key=plain):
+        if not is_spare(name):
+            continue
+        label = plain(name)
+        tie = re.fullmatch(r"spare_revision_(\d+)_tiehi", label)
+        match = SPARE_NAME.fullmatch(label)
+        if tie:
+            revision[int(tie.group(1))] = name
+        elif match and match.group(3) in {**SPARE_ROLES, **SPARE_FLOP_ROLES}:
+            unit, number, role = match.groups()
+            clusters[int(number)][role] = name
+            units[int(number)].add(unit)
+        else:
+            unnamed.append(label)
+
+    problems = [f"{label} fits no spare name" for label in unnamed]
+    for number in sorted(clusters):
+        if len(units[number]) > 1:
+            problems.append(f"cluster {number} is named for {' and '.join(sorted(units[number]))}")
+        stray = sorted(units[number] - set(SPARE_UNITS))
+        if stray:
+            problems.append(f"cluster {number} names no known unit ({stray[0]})")
+    gaps = sorted(set(range(max(clusters, default=-1) + 1)) - set(clusters))
+    if gaps:
+        problems.append(f"cluster numbers skip {gaps[0]}")
+    roles = defaultdict(int)
+    by_master = defaultdict(int)
+    with_flop = 0
+    for number, members in sorted(clusters.items()):
+        want = dict(SPARE_ROLES, **(SPARE_FLOP_ROLES if number % 2 == 0 else {}))
+        with_flop += "flop" in members
+        for role in want:
+            if role not in members:
+                problems.append(f"cluster {number} lacks its {role}")
+        for role, name in members.items():
+            master = components[name]["master"]
+            roles[role.split("_")[0]] += 1
+            by_master[master] += 1
+            if role not in want:
+                problems.append(f"{plain(name)} is extra, cluster {number} has no {role}")
+            elif not re.fullmatch(want[role] + SPARE_VT_SUFFIX, master):
+                problems.append(f"{plain(name)} uses {master}, not {want[role]} LVT or RVT")
+            if components[name]["x"] is None:
+                problems.append(f"{plain(name)} is not placed")
+    for name in revision.values():
+        by_master[components[name]["master"]] += 1
+    cells = sum(len(members) for members in clusters.values())
+    kinds = list(dict.fromkeys(role.split("_")[0] for role in {**SPARE_ROLES, **SPARE_FLOP_ROLES}))
+    mix = ", ".join(f"{roles[kind]} {kind}" for kind in kinds if roles[kind])
+    report.check("spare mix", bool(clusters) and not problems,
+                 f"{cells} cells in {len(clusters)} clusters, {with_flop} with a flop and {len(clusters) - with_flop} "
+                 f"without: {mix}" if clusters and not problems
+                 else problems[0] + (f" ({len(problems)} problems)" if len(problems) > 1 else "") if problems
+                 else "no spare cells in the DEF")
+
+    # TIES AND OUTPUTS
+    expected = 0
+    driven = 0
+    off_tie = []
+    outputs = []
+    for number, members in sorted(clusters.items()):
+        tielo = members.get("tielo")
+        tie_net = pin_net.get((tielo, "L")) if tielo else None
+        held = {(tielo, "L")}
+        order = list(SPARE_ROLES) + list(SPARE_FLOP_ROLES)
+        for role in sorted(members, key=lambda role: order.index(role)):
+            name = members[role]
+            driven += role != "tielo"
+            for pin, direction in masters[components[name]["master"]]["pins"].items():
+                if direction == "OUTPUT" and role != "tielo" and not is_open(name, pin):
+                    outputs.append(f"{plain(name)} {pin} (on {plain(pin_net[(name, pin)])})")
+                if direction != "INPUT" or pin == "CLK":
+                    continue
+                expected += 1
+                held.add((name, pin))
+                net = pin_net.get((name, pin))
+                if tie_net is None:
+                    off_tie.append(f"{plain(name)} {pin} (cluster {number} has no tie net)")
+                elif net is None:
+                    off_tie.append(f"{plain(name)} {pin} (open)")
+                elif net != tie_net:
+                    off_tie.append(f"{plain(name)} {pin} (on {plain(net)})")
+        if tie_net:
+            for component, pin in nets[tie_net]:
+                if (component, pin) not in held:
+                    off_tie.append(f"{plain(tie_net)} also holds {plain(component)} {pin}")
+    report.check("spare ties", expected > 0 and not off_tie,
+                 f"all {expected} spare inputs on their own cluster's tie net, nothing else on those nets"
+                 if expected and not off_tie
+                 else f"{len(off_tie)} faults on {expected} spare inputs, such as {off_tie[0]}" if off_tie
+                 else "no spare inputs")
+    report.check("spare outputs", driven > 0 and not outputs,
+                 f"every output of {driven} spares open" if driven and not outputs
+                 else f"{len(outputs)} spare outputs connected, such as {outputs[0]}" if outputs
+                 else "no spare outputs")
+
+    # FLOP CLOCKS
+    def sinks(net):
+        return sum(1 for component, pin in nets[net] if component != "PIN" and pin == "CLK")
+
+    flops = {number: members["flop"] for number, members in clusters.items() if "flop" in members}
+    spare_nets = {pin_net.get((name, "CLK")) for name in flops.values()}
+    leaves = {net for net, terms in nets.items()
+              if any(pin == "CLK" and component != "PIN" and not is_spare(component)
+                     and components[component]["master"].startswith("SDFH") for component, pin in terms)}
+    limit = max((sinks(net) for net in leaves - spare_nets), default=0)
+    faults = []
+    fullest = 0
+    for number, name in sorted(flops.items()):
+        want = "fabric_clk" if units[number] & SPARE_FABRIC_UNITS else "core_clk"
+        net = pin_net.get((name, "CLK"))
+        if net is None:
+            faults.append(f"{plain(name)} CLK open")
+            continue
+        port = clock_port(design, links, net)
+        fullest = max(fullest, sinks(net))
+        if net not in leaves:
+            faults.append(f"{plain(name)} CLK on {plain(net)}, which clocks no frozen scan flop")
+        elif port != want:
+            faults.append(f"{plain(name)} CLK on {plain(net)} of {port or 'no clock port'}, not {want}")
+        elif sinks(net) > limit:
+            faults.append(f"{plain(name)} CLK on {plain(net)} of {sinks(net)} sinks, the fullest leaf had {limit}")
+    report.check("spare flop clocks", bool(flops) and limit > 0 and not faults,
+                 f"{len(flops)} spare flops on leaves of their unit's tree, fullest {fullest} sinks "
+                 f"against {limit} on the fullest leaf without spares" if flops and limit and not faults
+                 else f"{len(faults)} spare flops off the rule, such as {faults[0]}" if faults
+                 else "no spare flops" if not flops else "no leaf clock nets")
+
+    # REACH
+    ties = {number: center(components[members["tielo"]], masters) for number, members in clusters.items()
+            if "tielo" in members and components[members["tielo"]]["x"] is not None}
+    worst = (0.0, None, None)
+    far = 0
+    logic = 0
+    for name, component in components.items():
+        master = masters[component["master"]]
+        if component["x"] is None or is_spare(name) or component["master"].startswith(("FILLER", "DECAP", "TAPCELL")) \
+                or master["class"].startswith(("BLOCK", "CORE SPACER", "CORE WELLTAP")):
+            continue
+        logic += 1
+        point = center(component, masters)
+        gap, number = min(((distance(point, tie), number) for number, tie in ties.items()),
+                          default=(float("inf"), None))
+        far += gap > reach
+        if gap > worst[0]:
+            worst = (gap, name, number)
+    gap, name, number = worst
+    nearest = plain(clusters[number]["tielo"]) if number is not None else "no tie"
+    report.check("spare reach", bool(ties) and logic > 0 and not far,
+                 f"all {logic} logic cells within {reach:g} um of a cluster's tie, worst {gap:.1f} um "
+                 f"({plain(name)} to {nearest})" if ties and not far
+                 else f"{far} of {logic} logic cells beyond {reach:g} um of every cluster's tie, worst {gap:.1f} um "
+                 f"({plain(name)} to {nearest})" if ties else "no placed cluster ties")
+
+    spread = []
+    widest, widest_number = 0.0, None
+    for number, members in sorted(clusters.items()):
+        if number not in ties:
+            continue
+        for name in members.values():
+            if components[name]["x"] is None:
+                continue
+            gap = distance(center(components[name], masters), ties[number])
+            if gap >= widest:
+                widest, widest_number = gap, number
+            if gap > CLUSTER_SPAN:
+                spread.append(f"{plain(name)} ({gap:.1f} um)")
+    report.check("spare cluster spread", bool(ties) and not spread,
+                 f"every cell within {CLUSTER_SPAN:g} um of its cluster's tie, widest cluster {widest_number} "
+                 f"at {widest:.1f} um" if ties and not spread
+                 else f"{len(spread)} cells beyond {CLUSTER_SPAN:g} um of their cluster's tie, such as {spread[0]}"
+                 if spread else "no placed cluster ties")
+
+    # HALOS
+    halo = settings.get("MACRO_PLACE_HALO", "").split()
+    try:
+        halo_x, halo_y = (float(value) for value in halo)
+    except ValueError:
+        report.check("spare halos", False, f"MACRO_PLACE_HALO in the flow settings reads '{' '.join(halo)}'")
+    else:
+        grown = [(x0 - halo_x, y0 - halo_y, x1 + halo_x, y1 + halo_y)
+                 for x0, y0, x1, y1 in (box(c, masters) for c in components.values() if is_macro(masters, c))]
+        placed = [name for name, c in components.items() if is_spare(name) and c["x"] is not None]
+        inside = []
+        for name in placed:
+            x0, y0, x1, y1 = box(components[name], masters)
+            if any(x0 < gx1 - 1e-6 and x1 > gx0 + 1e-6 and y0 < gy1 - 1e-6 and y1 > gy0 + 1e-6
+                   for gx0, gy0, gx1, gy1 in grown):
+                inside.append(plain(name))
+        report.check("spare halos", bool(placed) and bool(grown) and not inside,
+                     f"no spare within {halo_x:g} x {halo_y:g} um of a macro" if placed and grown and not inside
+                     else f"{len(inside)} spares in macro halos, such as {inside[0]}" if inside
+                     else "no placed spares or no macros")
+
+    # UNITS
+    by_unit = defaultdict(int)
+    for number in clusters:
+        for unit in units[number]:
+            by_unit[unit] += 1
+    missing = [unit for unit in SPARE_UNITS if not by_unit[unit]]
+    report.check("spare units", not missing,
+                 "clusters by unit: " + ", ".join(f"{unit} {by_unit[unit]}" for unit in SPARE_UNITS) if not missing
+                 else f"no cluster for {', '.join(missing)}")
+
+    # REVISION TIES
+    driving = defaultdict(list)
+    for name, component in components.items():
+        label = plain(name)
+        if "u_revision" not in label or is_spare(name) or not component["master"].startswith("TIELO"):
+            continue
+        bit = re.search(r"u_revision\b.*?\[(\d+)\]", label) or re.search(r"u_revision\D*(\d+)", label)
+        driving[int(bit.group(1)) if bit else None].append(name)
+    faults = []
+    if set(driving) != set(range(REVISION_BITS)) or any(len(names) != 1 for names in driving.values()):
+        found = sum(len(names) for names in driving.values())
+        faults.append(f"{found} driving ties found in u_revision for bits "
+                      f"{sorted(driving, key=str)}, one each for bits 0 to {REVISION_BITS - 1} wanted")
+    for bit in sorted(set(revision) - set(range(REVISION_BITS))):
+        faults.append(f"{plain(revision[bit])} has no revision bit")
+    farthest = 0.0
+    for bit in range(REVISION_BITS):
+        name = revision.get(bit)
+        if name is None:
+            faults.append(f"spare_revision_{bit}_tiehi is missing")
+            continue
+        component = components[name]
+        if not re.fullmatch("TIEHIx1" + SPARE_VT_SUFFIX, component["master"]):
+            faults.append(f"{plain(name)} uses {component['master']}, not TIEHIx1 LVT or RVT")
+        if not is_open(name, "H"):
+            faults.append(f"{plain(name)} H is on {plain(pin_net[(name, 'H')])}")
+        if len(driving.get(bit, [])) != 1:
+            continue
+        source = components[driving[bit][0]]
+        if component["x"] is None or source["x"] is None:
+            faults.append(f"{plain(name)} or {plain(driving[bit][0])} is not placed")
+        else:
+            gap = distance(center(component, masters), center(source, masters))
+            farthest = max(farthest, gap)
+            if gap > REVISION_SPAN:
+                faults.append(f"{plain(name)} stands {gap:.1f} um from {plain(driving[bit][0])}")
+    report.check("revision ties", not faults,
+                 f"{REVISION_BITS} TIEHI spares with open outputs, at most {farthest:.1f} um from the TIELO "
+                 f"of their bit, {REVISION_SPAN:g} um allowed" if not faults
+                 else faults[0] + (f" ({len(faults)} faults)" if len(faults) > 1 else ""))
+
+    listing = ", ".join(f"{count} {master}" for master, count in sorted(by_master.items(), key=lambda i: (-i[1], i[0])))
+    report.note("spares", f"{cells + len(revision)} cells: {listing or 'none'}; worst reach "
+                          f"{worst[0]:.1f} um" if ties else "no placed cluster ties, reach not measured")
 
 
 def main():
@@ -745,6 +1052,9 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--stage", choices=["floorplan", "placed", "routed"], default="placed")
     parser.add_argument("--flow-dir", default=os.path.join(os.path.dirname(__file__), "..", "flow"))
+    parser.add_argument("--spares", type=float, metavar="REACH_UM",
+                        help="check the spare cells and revision ties, every logic cell within this reach "
+                             "of a cluster's tie")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7"))
     args = parser.parse_args()
@@ -776,6 +1086,8 @@ def main():
     pins(design, geometry, settings, report)
     layers(design, masters, settings, report)
     scan(design, masters, args.stage, report)
+    if args.spares is not None:
+        spares(design, masters, settings, args.spares, report)
     print("FLOORPLAN CHECK " + ("FAIL" if report.failed else "PASS"))
     return 1 if report.failed else 0
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Marks placed instances of a DEF on a layout picture of that DEF, one red ring each."""
+"""Marks placed instances of a DEF on a layout picture of that DEF, one ring each."""
 
 import argparse
 import fnmatch
@@ -19,11 +19,14 @@ def main():
     parser.add_argument("--added", help="the ECO's change list, whose added instances are marked")
     parser.add_argument("--um-per-pixel", type=float, default=0.25)
     parser.add_argument("--radius", type=int, default=4)
+    parser.add_argument("--color", default="red")
+    parser.add_argument("--exclude", action="append", default=[], help="names left unmarked, by pattern")
     args = parser.parse_args()
 
     patterns = list(args.pattern)
     if args.added:
         patterns += [line.split()[1].replace("\\", "") for line in open(args.added) if line.startswith("added ")]
+    patterns = [name for name in patterns if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.exclude)]
     if not patterns:
         sys.exit("FAIL cells: no pattern and no added instance given")
 
@@ -52,7 +55,7 @@ def main():
     if not rings:
         sys.exit(f"FAIL cells: no placed instance of {args.def_file} matches the {len(patterns)} names given")
 
-    subprocess.run(["convert", args.image, "-fill", "none", "-stroke", "red", "-strokewidth", "1.5",
+    subprocess.run(["convert", args.image, "-fill", "none", "-stroke", args.color, "-strokewidth", "1.5",
                     "-draw", " ".join(rings), args.out], check=True)
     print(f"mark_cells: {len(rings)} instances marked on {args.out}")
 

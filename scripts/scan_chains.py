@@ -282,8 +282,16 @@ def main():
             placed[flop] = index
         chains.append((index, clocks[0], flops, inversions))
 
+    # Spare flops stay off the chains with SI and SE tied low, until a
+    # metal-only change takes one into use.
+    def tied_low(name, pin):
+        net = source_of(single_net(instances, name, pin), drivers, aliases)
+        return net in drivers and instances[drivers[net][0]][0].startswith("TIELO")
+
     scan_flops = [name for name, (cell, _) in instances.items() if SCAN_FLOP.match(cell)]
-    unchained = [name for name in scan_flops if name not in placed]
+    spares = [name for name in scan_flops
+              if name.startswith("spare_") and name not in placed and tied_low(name, "SI") and tied_low(name, "SE")]
+    unchained = [name for name in scan_flops if name not in placed and name not in spares]
     plain_flops = sorted(name for name, (cell, _) in instances.items() if PLAIN_FLOP.match(cell))
 
     with open(arguments.table, "w") as handle:
@@ -300,7 +308,8 @@ def main():
 
     for index, clock, flops, inversions in chains:
         print(f"chain {index:2d} {clock:<12} {len(flops):5d} flops {inversions:5d} inversions")
-    print(f"scan flops {len(scan_flops)}, on chains {len(placed)}, other flops {len(plain_flops)}")
+    print(f"scan flops {len(scan_flops)}, on chains {len(placed)}, spare flops tied off the chains {len(spares)}, "
+          f"other flops {len(plain_flops)}")
     for name in plain_flops:
         print(f"not scanned {instances[name][0]} {name}")
     if unchained:
