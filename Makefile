@@ -81,6 +81,7 @@ early: $(FLOW_RESULTS)/3_place.def
 
 include verify.mk
 include eco/eco.mk
+include eco/release_1_3.mk
 
 # ROUTED LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros,
@@ -126,7 +127,7 @@ view-corners:
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
 # run in both modes, and our own scripts for what it does not measure, for
-# the frozen release 1.1 and then for release 1.2's ECO.
+# the frozen release 1.1, then for release 1.2's ECO and release 1.3's.
 .PHONY: signoff
 
 signoff: handoff
@@ -134,6 +135,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory check-floorplan check-floorplan-routed router-markers power-grid equiv scan-sim xcheck scrub-bench gated-reads handoff-report view-corners
 	$(MAKE) --no-print-directory loop-slack
 	$(MAKE) --no-print-directory eco-signoff
+	$(MAKE) --no-print-directory eco13-signoff
 
 # CRITICAL LOOPS
 # The worst setup slack of each critical loop, read from the last whole
@@ -154,7 +156,8 @@ loop-slack:
 # routed layout's checks, equivalence, the scan shift, the four-state reset
 # check, the hand-off cell report and the timing views' corner order. Then
 # release 1.2's ECO on that layout through detailed routing, its bench, and
-# its own checks with equivalence to the patched RTL.
-ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci
+# its own checks with equivalence to the patched RTL, and release 1.3's the
+# same way on the layout of release 1.2.
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci eco13-ci
 
 FORCE:

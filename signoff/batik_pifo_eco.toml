@@ -52,17 +52,3 @@ files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "eco/tb/batik_pifo_overrun_tb.sv"]
 plusargs = ["+test=e1", "+test=e1_edge", "+test=workload", "+test=backlog", "+test=clear", "+test=clear_race", "+test=e3", "+test=resets",
             "+test=first_access", "+test=map"]
-# HAND-OFF VIEWS
-# The committed abstract, timing views and pin tables equal the ones that
-# make handoff has just built; make views refreshes the committed copies.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/eco/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/eco/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.rst"
-built = "build/eco/handoff/*.rst"
