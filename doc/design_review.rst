@@ -9,7 +9,11 @@ Rows F1 to F3 are faults found after the plan, while the RTL and the
 testbench were brought up, and F4 to F8 come from a review of the design as
 built, done the same way. Rows P1 to P3 come from the review of the
 register-file clock gating of release 1.1, which was given the requirements,
-the plan and the design as built at release 1.0. Every row is a fault shown with a failing case.
+the plan and the design as built at release 1.0. Rows E1 to E10 belong to
+release 1.2 and V1 to V6 to release 1.3, each in a table of its own below.
+V1 to V6 come from a review of the plan of release 1.3, which was given the
+requirements, that plan, and the documents, RTL, ECO script and run records
+of release 1.2. Every row is a fault shown with a failing case.
 The fixes are in *Batik-PIFO specification* and *Batik-PIFO interface*. High
 severity means a wrong order, a lost entry, a deadlock or a missed target,
 and medium a fault confined to resets, races or sizing. F3 was a fault of the
@@ -198,9 +202,12 @@ The runs named below are the testbench's ``+test=`` runs.
        inner edges give 70 router markers for 35 pins, since the router
        treats the notch of a polygon die as an obstruction.
      - high (missed target)
-     - None yet. The pins stand on the outer edges beside the notch, 68 to
-       95 um from the inner corner, and the miss is listed as open.
-     - the floorplan check (``make check-floorplan``), run r02
+     - The pins went back onto the notch's inner edges in run r10, where the
+       requirements place them. The markers stand against the notch, where no
+       metal exists, and the sign-off's routing and DRC checks pass there, so
+       they are listed as a fault of the router's own count.
+     - the floorplan check (``make check-floorplan``), run r02; the router
+       marker sort (``make router-markers``), runs r10 to r22
    * - F6
      - The block's grid drops 8.5 mV of the 14 mV limit, and the chip's grid
        adds its own drop at the block's pins, so a block that used the whole
@@ -434,3 +441,162 @@ those of run r20, the ECO on the 1.1 routed database.
      - the sign-off's equivalence check, ``e1`` and ``backlog`` (scale 8
        leaves LATE at 0, scale 14 sets it), and the runs of row E2 for the
        flops, all pass (r20)
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the read-only REVISION register at 0x020 and spare cells
+to release 1.2, as a second ECO on its routed database (*Batik-PIFO
+specification*, sections Revision register and Spare cells). Rows V1 to V6
+are faults of the plan of release 1.3 as first drawn up, each shown with a
+failing case. Their severity follows the scale above. V5 and V6 change no
+function or target and are low, as E5 was. Rows V7 to V11 are the points
+where the design as built takes another form than the plan, each with the
+case that form avoids or the reason it is sound, reviewed the same way.
+
+The runs in code type are ``+test=`` runs of the revision bench
+``batik_pifo_revision_tb``. The other rows name our own checks on the ECO's
+layout (``make eco13-checks``), the checks of the ECO's sign-off
+configuration, or the ECO script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The headroom to the routed ceiling of 62.5% is 0.625 x 24,802 -
+       (4,599 + 10,874) = 28.25 um2 (r20). The revision edit reaches about
+       41 cells (3.4 um2 at r20's 0.083 um2 a cell), tie pairs on all 16
+       field bits add 32 ties (1.4 to 1.9 um2), and 20 clusters of the first
+       mix take nearer 1.3 um2 each than 1.2. The routed design lands at
+       62.50 to 62.51% before any hold buffer, and the floorplan check
+       fails.
+     - high (missed target)
+     - Major and minor are constants of the RTL, and only the four
+       metal-revision bits get tie pairs. Clusters are lighter, with a scan
+       flop and an XOR2 in every other one. The edit's area is taken from
+       the resynthesized cones before the spare count is set, and 2 um2 is
+       kept for hold buffers.
+     - the routed floorplan check's utilization on the ECO's layout
+       (``make eco13-checks``, run r22)
+   * - V2
+     - A reach of 25 um fits neither the count nor the placement rule. The
+       three level-3 channels in the south arm are 12 um wide, at least
+       67 um long and 28.8 um apart, so at 25 um they alone need six
+       clusters, far more than level 3's share by cell count. The hold
+       buffers at the flow-table pins, 33.6 um and more above the rank
+       unit, belong to no unit's group. The enqueue port and the refill
+       select were missing from the unit list, and the fallback of a
+       unit's corner first makes the reach check fail by design.
+     - high
+     - Clusters are placed so that every placed logic cell lies within
+       about 40 um of one, then topped up until every unit has one. The
+       count, mix and reach are derived together in *Batik-PIFO
+       specification*, and coverage keeps priority over the top-up when
+       the count must fall.
+     - the routed floorplan check's spare reach, and the layout picture
+       with the clusters marked (run r22)
+   * - V3
+     - In release 1.2 an access to 0x020 sets the two-cycle ERROR response
+       and leaves ``hrdata_q`` unloaded. With only the read mux edited, a
+       REVISION read after an ID read answers ERROR. With the low bits and
+       the read-data gate edited as well it returns 0x5049_0130, since bits
+       31 to 16 keep the ID's. A write to REVISION answers ERROR either way.
+     - high
+     - The edit reaches the response phase, ``hresp_q``, ``hreadyout_q``,
+       all 32 bits of ``hrdata_q`` and the read-data gate's enable. Its
+       start is qualified like SCRUB_STATUS's, so an access in the reset
+       hold window still answers ERROR. The cells-added goal comes from the
+       resynthesized cones, and the patched testbench copy drops 0x020 from
+       its unmapped addresses.
+     - ``revision`` (after an ID read), ``write``, ``first_access``,
+       ``hold_window`` and ``unmapped`` (0x024 still ERROR), and the
+       cells-added goal of the ECO's sign-off configuration
+   * - V4
+     - A spare flop with its clock pin tied low leaves the checks at its D,
+       SI and SE pins without a clock. Twenty spare flops give 60
+       unconstrained endpoints, which fail the sign-off's constrained check
+       and CI.
+     - high
+     - Each spare flop's clock pin hangs on the nearest leaf of its unit's
+       tree that has room under the fullest leaf's sink count, and its D,
+       SI and SE are tied low. The frozen table lists it under ``except``
+       as an added sink.
+     - the constrained and frozen checks of the ECO's sign-off
+       configuration, and ``check_setup`` in the ECO script
+   * - V5
+     - Our floorplan check requires every scan flop to be in a chain and
+       every scan-enable pin to be on the scan-enable tree. A spare flop,
+       tied low and in no chain, fails both.
+     - low
+     - Those two checks leave ``spare_*`` out. The spares' ties, open
+       outputs and clock pins are checked on their own.
+     - the floorplan check's spare checks, which must first fail on a copy
+       with a spare input left floating
+       (``tests/cases/spare_floating_input.sed``)
+   * - V6
+     - Ties of the opposite value with open outputs inside the RTL wrapper
+       would be cells of the RTL that serve none of its function.
+     - low
+     - ``pifo_revision`` holds only the four ties that drive the metal
+       revision. The ECO places the opposite ones among the spares.
+     - the ECO script, which places the opposite ties as spares
+   * - V7
+     - The revision edit is 55 cells and 4.68 um2 (51 logic cells and the
+       four driving ties), not about 41 cells and 3.4 um2, because the cones
+       are copied back to ports and registers and so repeat the address
+       decode and the qualifiers. With about 22 um2 of spares the routed
+       design would pass 62.5%, and with 2 um2 kept for hold buffers the
+       spares would lose a cluster and with it a unit or part of the cover.
+     - high (missed target, avoided)
+     - The spare count follows from the cover and the top-up (19 clusters,
+       21.64 um2), and 1.15 um2 is left for hold buffers, about 15 BUFx2.
+       Hold repair on the edited paths needed none.
+     - the routed floorplan check's utilization, 62.495% (run r22)
+   * - V8
+     - The plan gives the reach as about 40 um without a measure. Taken
+       from a cluster's centroid, a cluster spread by legalization can leave
+       cells past the bound that the check then reads differently from the
+       plan.
+     - low
+     - The reach is the straight-line distance between cell centres, from
+       each logic cell to the nearest cluster's TIELO. The plan keeps 3 um
+       under the bound for bins and legalization, and the check holds every
+       cell of a cluster within 10 um of its TIELO.
+     - the routed floorplan check's spare reach (37.9 um) and spread
+       (3.4 um) (run r22)
+   * - V9
+     - Most logic cells carry no unit in their names after flat synthesis,
+       and the refill select keeps no register at all, so a cluster's unit
+       cannot be read from the cells that it covers.
+     - low
+     - A cluster takes the unit of the nearest named cell, and the refill
+       select's cells are the drivers of the refill muxes in front of the
+       refilled slots of levels 1 and 2.
+     - the routed floorplan check's spare units, one cluster or more for
+       each of the 11 units (run r22)
+   * - V10
+     - The scan shift simulation traces the chains in the routed netlist and
+       fails on any scan flop that is on no chain, so the tied spare flops
+       fail it as they fail the floorplan check (V5).
+     - low
+     - The chain tracer leaves out a flop named ``spare_*`` only when its SI
+       and SE are both driven by a tie-low cell.
+     - ``make eco13-checks``, which first shows the tracer failing on a copy
+       with one spare flop's SE moved off its tie
+       (``tests/cases/spare_flop_untied.sed``) (run r22)
+   * - V11
+     - A write to REVISION loads the read-data register with REVISION's
+       value, while the plan says only that the write is ignored. Keeping
+       the load to reads would cost two more cells in the edit.
+     - low
+     - REVISION itself never changes, and ``ahb_hrdata`` has meaning only in
+       the data phase of an OKAY read, which the write is not. The
+       specification's section Revision register says so.
+     - ``write`` (a write, then a read of REVISION, both OKAY) (run r22)

@@ -31,13 +31,13 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - in
      - 1
      - (909 ps)
-     - north, west of the notch
+     - notch, south-facing inner edge
      -
    * - ``core_rst_n``
      - in
      - 1
      - asynchronous
-     - north, west of the notch
+     - notch, south-facing inner edge
      - 0.9 ns maximum delay
    * - ``fabric_clk``
      - in
@@ -79,31 +79,31 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - in
      - 1
      - core
-     - north, west of the notch
+     - notch, west-facing inner edge
      - 364 ps
    * - ``deq_req_ready``
      - out
      - 1
      - core
-     - north, west of the notch
+     - notch, west-facing inner edge
      - 364 ps
    * - ``deq_rsp_valid``
      - out
      - 1
      - core
-     - east, south of the notch
+     - notch, south-facing inner edge
      - 364 ps
    * - ``deq_rsp_flow``
      - out
      - 12
      - core
-     - east, south of the notch
+     - notch, south-facing inner edge
      - 364 ps
    * - ``deq_rsp_rank``
      - out
      - 18
      - core
-     - east, south of the notch
+     - notch, south-facing inner edge
      - 364 ps
    * - ``ahb_hsel``
      - in
@@ -190,9 +190,9 @@ of the L-shaped outline (*Batik-PIFO specification*, section Floorplan).
      - south, west end
      - 3 ns in ``shift``
 
-The dequeue pins and the core clock and reset stand on the outer edges beside
-the notch, not on its inner edges (*Batik-PIFO specification*, section
-Floorplan). ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in
+The dequeue pins and the core clock and reset stand on the notch's inner
+edges, facing the port's dequeue controller (*Batik-PIFO specification*,
+section Pins). ``scan_en`` and ``test_mode`` are 0 in ``func`` and 1 in
 ``shift``, where both clocks run at 10 ns. ``scan_out`` is tied low until
 the chains are stitched.
 
@@ -327,9 +327,17 @@ words. Reserved bits read 0 and writes to them are ignored.
      - 0x0 (core reset)
      - core
      - [0] LATE, set by a scrub overrun, cleared by writing 1
+   * - 0x020
+     - REVISION
+     - RO
+     - 0x0000_0130 (constant)
+     - fabric
+     - [15:8] major release (1), [7:4] minor release (3), [3:0] metal
+       revision (0)
 
-A core reset leaves ID, STATUS and FLOW_SELECT alone, and a fabric reset
-leaves SHIFT, WEIGHT, OCCUPANCY, VIRTUAL_TIME and SCRUB_STATUS alone.
+ID and REVISION are constants. A core reset leaves STATUS and FLOW_SELECT
+alone, and a fabric reset leaves SHIFT, WEIGHT, OCCUPANCY, VIRTUAL_TIME and
+SCRUB_STATUS alone.
 
 The finish-time increment of a packet is
 ``clamp((len * winv) >> SHIFT, 1, 65535)``, so a WEIGHT of 0 gives the
@@ -344,6 +352,13 @@ side effect. The event repeats in every cycle while its condition holds,
 which can last until the next pass end, so a clearing write sticks only once
 the condition has passed.
 
+REVISION gives the release of the block. The major and minor releases change
+only with a release on every layer, and the metal revision with a change of
+the metal layers alone. Up to release 1.2 the offset 0x020 was unmapped and
+answered ERROR, so software tells the releases apart by reading REVISION.
+It is served in the fabric domain like ID and needs no core access, so it
+answers in every state of the core, also while STATUS.CORE_RESET is 1.
+
 
 AHB-Lite behaviour
 ==================
@@ -354,8 +369,9 @@ OKAY with no wait state. There is no burst port, and a SEQ transfer is served
 like a NONSEQ one.
 
 - Only word accesses are served (``ahb_hsize`` = 2).
-- The eight offsets of the map are decoded from ``ahb_haddr[11:0]``. Every
-  other address, including one with ``ahb_haddr[1:0]`` not 0, is unmapped.
+- The nine offsets of the map, 0x000 to 0x020, are decoded from the whole
+  of ``ahb_haddr[11:0]``. Every other address, including 0x024 and above
+  and one with ``ahb_haddr[1:0]`` not 0, is unmapped.
 - SHIFT, WEIGHT, SCRUB_STATUS and reads of OCCUPANCY and VIRTUAL_TIME are
   core accesses.
   ``ahb_hreadyout`` is low in the data phase until the core acknowledges,
@@ -381,24 +397,25 @@ Every access ends in one of these ways:
      - Response
    * - core access while the core runs
      - wait states until the acknowledge, then OKAY
-   * - ID, STATUS or FLOW_SELECT
+   * - ID, STATUS, FLOW_SELECT or REVISION
      - OKAY with no wait state. A FLOW_SELECT read right after its write
        returns the new value.
-   * - write to ID, STATUS, OCCUPANCY or VIRTUAL_TIME
+   * - write to ID, STATUS, OCCUPANCY, VIRTUAL_TIME or REVISION
      - OKAY with no wait state. The write is ignored and makes no core
        access.
    * - size other than a word, unaligned or unmapped address
      - ERROR
    * - core access while STATUS.CORE_RESET is 1
-     - ERROR, and no request is made. ID, STATUS and FLOW_SELECT still
-       answer normally.
+     - ERROR, and no request is made. ID, STATUS, FLOW_SELECT and
+       REVISION still answer normally.
    * - ``core_rst_n`` falls while a core access waits
      - ERROR, or OKAY when the acknowledge was seen first. ERROR wins a tie.
        Any effect of the access is wiped by the reset (SHIFT = 8, LATE = 0
        and the table sweep).
    * - core access in the first cycle after the core reset ends
      - ERROR, because STATUS.CORE_RESET still reads 1 (section Resets). Once
-       it reads 0, core accesses wait out the table sweep and end OKAY.
+       it reads 0, core accesses wait out the table sweep and end OKAY. ID,
+       STATUS, FLOW_SELECT and REVISION answer at once.
    * - ``fabric_rst_n`` falls during an access
      - no response. The core completes a core access in flight exactly once,
        with its own copy of the payload, or not at all, and never
@@ -409,7 +426,7 @@ Every access ends in one of these ways:
        written and no request is made.
    * - core access in the first cycle after the fabric reset ends
      - waits until the synchronized acknowledge is low (at least two cycles),
-       then OKAY. ID, STATUS and FLOW_SELECT answer at once.
+       then OKAY. ID, STATUS, FLOW_SELECT and REVISION answer at once.
    * - any cycle while ``fabric_rst_n`` is low
      - ``ahb_hreadyout`` forced high and ``ahb_hresp`` forced low
 
@@ -557,8 +574,8 @@ Core reset alone
   Enqueue) and ``deq_req_ready`` after the first insert is granted. With the reset
   values, the first enqueue of any flow before the first extract gets rank
   ``max(len, 1)``.
-- The fabric domain runs throughout. ID, STATUS and FLOW_SELECT answer
-  normally.
+- The fabric domain runs throughout. ID, STATUS, FLOW_SELECT and REVISION
+  answer normally.
 
 Fabric reset alone
 ------------------
@@ -583,8 +600,9 @@ Reset release of the fabric domain
 register block in reset for two ``fabric_clk`` edges after ``fabric_rst_n``
 rises. An address phase taken in that window is recorded in a flop that only
 the raw ``fabric_rst_n`` clears, asynchronously. ``ahb_hreadyout`` goes low,
-the access is stalled until release and then answered ERROR. It writes no
-register and makes no request.
+the access is stalled until release and then answered ERROR, whatever its
+address (REVISION and ID included). It writes no register and makes no
+request.
 
 First cycle after a reset
 -------------------------
@@ -594,7 +612,9 @@ First cycle after a reset
   answers ERROR, since STATUS.CORE_RESET still reads 1. Once it reads 0, a
   core access waits for the sweep and ends OKAY. A SCRUB_STATUS read served
   at the end of the sweep returns 0, since V cannot move before then.
-- After a fabric reset, ID, STATUS and FLOW_SELECT are served at once in the
-  first cycle after release, though STATUS.CORE_RESET can still read 1 (see
-  Fabric reset alone). A core access then waits until the synchronized
-  acknowledge is low and ends OKAY.
+  ID, STATUS, FLOW_SELECT and REVISION answer OKAY with no wait state in
+  the first cycle.
+- After a fabric reset, ID, STATUS, FLOW_SELECT and REVISION are served at
+  once in the first cycle after release, though STATUS.CORE_RESET can still
+  read 1 (see Fabric reset alone). A core access then waits until the
+  synchronized acknowledge is low and ends OKAY.

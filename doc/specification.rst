@@ -116,12 +116,17 @@ edges while its reset is asserted, since the flops reset synchronously and
 the core's reset state reaches the fabric through a register, and must run
 while its reset is released.
 
-No port takes a transfer while the logic behind it is in reset. Each ready
-output is the AND of its register and the raw reset of its domain, so a reset
+No port takes a transfer while the logic behind it is in reset. The valid
+and ready outputs (``enq_ready``, ``deq_req_ready`` and ``deq_rsp_valid``)
+are each the AND of a register and the raw reset of their domain, so a reset
 that falls just before an edge at which valid and ready are high takes
-nothing. Every other output comes straight from a register and is gated the
-same way. ``ahb_hreadyout`` is the exception: it is forced high while
-``fabric_rst_n`` is low, as AHB-Lite requires.
+nothing. ``ahb_hresp`` is gated by the raw ``fabric_rst_n`` in the same way.
+``ahb_hreadyout`` is the exception: it is forced high while ``fabric_rst_n``
+is low, as AHB-Lite requires. The data outputs ``deq_rsp_flow``,
+``deq_rsp_rank`` and ``ahb_hrdata`` come straight from their registers and
+are not gated by a reset. They have meaning only in their valid cycles, while
+``deq_rsp_valid`` is high and in the last cycle of an OKAY read. The scan
+outputs are not gated either.
 
 Core reset alone
 ----------------
@@ -862,6 +867,205 @@ hole-valid bits, every level's operation-valid and result-valid bits, and the
 refilled-valid bits of levels 1 and 2. Nothing else in the tree is reset.
 
 
+Revision register
+=================
+
+Release 1.3 adds REVISION at 0x020 to the register block, as a second ECO on
+the routed database of release 1.2. It gives the major and minor release and
+the metal revision of the block, so software can tell the releases apart by
+reading it (*Batik-PIFO interface*, section Registers, which gives its fields
+and value). The register block serves it like ID, from constants in the
+fabric domain with no core access, so it adds no crossing and answers with no
+wait state whatever the state of the core. A write is ignored. It loads the
+read-data register with REVISION's value, as a read does, which nothing sees,
+because ``ahb_hrdata`` has meaning only in the data phase of an OKAY read.
+
+The decode is exact. REVISION is an address phase with ``ahb_haddr[11:2]``
+equal to 8, ``ahb_haddr[1:0]`` equal to 0 and ``ahb_hsize`` equal to 2. Every
+other size at 0x020, and every offset from 0x024 up, still answers ERROR.
+
+Sources of the fields
+---------------------
+
+- The major and minor releases are constants of the RTL. They change only
+  with a release on every layer, which resynthesizes the block anyway.
+- The four metal-revision bits come from ``pifo_revision``, a wrapper of one
+  tie cell a bit (four tie-low cells at revision 0). Synthesis keeps these
+  cells rather than folding their values into the read mux, so each bit
+  stays a wire from a tie.
+- The ECO places beside each of those ties one of the opposite value, with
+  its output open. A metal-only change then flips a bit by moving one short
+  wire from one tie to the other. The opposite ties are not in the wrapper,
+  since in the RTL they would serve no function (item V6 in *Batik-PIFO
+  design review*).
+
+The change on the database of release 1.2
+-----------------------------------------
+
+On the database of release 1.2 an access to 0x020 takes the ERROR path. The
+response phase goes to its first ERROR cycle, ``hresp_q`` rises,
+``hreadyout_q`` falls and ``hrdata_q`` is not loaded. The ECO therefore
+edits the inputs of every register whose next state changes:
+
+- the response phase (``phase``)
+- ``hresp_q`` and ``hreadyout_q``
+- all 32 bits of ``hrdata_q``, because bits 31 to 16 hold their old value on
+  the ERROR path (0x5049 after an ID read) and must load 0
+- the enable of the read-data gate (``u_rdata_gate``), which must open for a
+  REVISION read
+
+The new start is qualified like SCRUB_STATUS's. It needs the register block
+out of reset, the phase idle (``IDLE`` or the second ERROR cycle), no early
+access recorded and an address phase of a word access to 0x020. An access in
+the fabric reset hold window therefore still answers ERROR, and every other
+decode keeps the form it had in release 1.2. Item V3 in *Batik-PIFO design
+review* gives the failing cases of a smaller edit.
+
+
+Spare cells
+===========
+
+Release 1.3 places spare cells, so that a logic fix found after the base
+layers are made needs new metal masks only. They stand in clusters, each
+around one tie-low cell, and are placed by the ECO on the routed database of
+release 1.2 (``eco/spares.tcl``).
+
+Cluster mix
+-----------
+
+Every cluster has the ten logic cells below. Clusters with an even number
+also have a scan flop and an XOR2, so about half of them can take a
+register. Every cell is LVT, so the SLVT share only falls, and no xp cell is
+used. BUFx2 is the smallest buffer of whole drive in the kit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Count
+     - Area (um2)
+   * - ``nand2_0``, ``nand2_1``
+     - NAND2x1
+     - 2
+     - 0.175
+   * - ``nor2_0``, ``nor2_1``
+     - NOR2x1
+     - 2
+     - 0.175
+   * - ``inv_0``, ``inv_1``
+     - INVx1
+     - 2
+     - 0.087
+   * - ``aoi22``
+     - AOI22x1
+     - 1
+     - 0.146
+   * - ``oai22``
+     - OAI22x1
+     - 1
+     - 0.146
+   * - ``buf``
+     - BUFx2
+     - 1
+     - 0.073
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - 0.044
+   * - ``flop`` (even clusters)
+     - SDFHx1
+     - 1
+     - 0.365
+   * - ``xor2`` (even clusters)
+     - XOR2x1
+     - 1
+     - 0.175
+
+A cluster without a flop takes 0.846 um2, and one with a flop 1.385 um2.
+
+- Every input of a cluster's cells is on the output of its own TIELO, and
+  every output is left open. The flop's D, SI and SE are tied in the same
+  way, so it is in no scan chain.
+- A spare flop's clock pin hangs on the nearest leaf net of its unit's tree
+  that holds fewer sinks than the fullest leaf of release 1.2 (43). That is
+  the fabric tree for the register block and the core tree for every other
+  unit. Its tied pins are then timed like any other endpoint, and its clock
+  pin is the only load of a spare that switches.
+- Cells are named ``spare_<unit>_<n>_<role>``, with ``n`` the cluster's
+  number over the whole block and the unit one of ``enqueue``,
+  ``arbiter`` (operation arbiter and root stage), ``level1``, ``level2``,
+  ``level3``, ``refill`` (refill select), ``dequeue``, ``rank``, ``access``
+  (core access), ``regs`` (register block) and ``crossings``
+  (synchronizers). The tie net of a cluster is ``spare_<unit>_<n>_low``.
+- Beside each of the four metal-revision ties the ECO places one of the
+  opposite value, ``spare_revision_<bit>_tiehi``, with its output open.
+
+Placement, count and reach
+--------------------------
+
+The reach is the distance from a logic cell's centre to the centre of the
+nearest cluster's TIELO, in a straight line. Taps, fill, decap, macros and
+the spares themselves are not logic cells. A reach of 40 um puts a cluster
+within 57 um of Manhattan wire of any logic that a fix would touch.
+
+- Clusters are chosen greedily from the placed logic of release 1.2. Cells
+  are counted in 4 um bins, and each step takes the bin that reaches the
+  most cells not yet covered within 37 um, which leaves 3 um for the bin's
+  size and for legalization. Any cell still beyond 38 um then gets a
+  cluster in its own bin. A cluster stands on the logic cell nearest to its
+  bin's centroid, so it starts in a row, and legalization moves it to free
+  sites nearby. Macro halos hold no row, so no spare can land in one.
+- A cluster belongs to the unit of the nearest named cell. The refill
+  select keeps no register, so its cells are taken as the drivers of the
+  refill muxes in front of the refilled slots of levels 1 and 2.
+- Every unit without a cluster then gets one, on its cell nearest to the
+  centroid of its cells. Coverage comes first: if the count must fall, the
+  top-up goes before any cluster that covers cells.
+
+On the routed layout of release 1.3 (run r22) the cover takes 13 clusters
+and the top-up 6 more (enqueue, arbiter, refill, dequeue, core access and
+crossings), 19 in all, 10 of them with a flop. The worst reach is 37.9 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Budget (run r22)
+     - Area (um2)
+   * - headroom to 62.5% of the core over release 1.2 (4,599.8 of cells and
+       taps, 10,874 of macros, 24,802 of core)
+     - 27.46
+   * - revision edit, 51 logic cells and 4 ties
+     - 4.68
+   * - 19 clusters and 4 opposite ties
+     - 21.64
+   * - left for hold buffers (none needed)
+     - 1.15
+
+The edit came out 0.9 um2 above the estimate of the plan, since the cones
+are copied back to ports and registers and so repeat the address decode.
+The reserve for hold buffers is therefore 1.15 um2, about 15 BUFx2, not
+2 um2. Hold repair on the edited paths needed none, and one cluster fewer
+would leave a unit or a cell uncovered.
+
+Using a spare
+-------------
+
+- A spare gate is taken into use by moving its inputs from the tie net to
+  the nets of the fix and connecting its output. Only metal and via layers
+  change.
+- A spare flop keeps its clock. Its D is wired to the fix, and its SI and
+  SE join the nearest chain of its clock, so that the chains still differ
+  by at most one flop. The scan-enable pin goes on the nearest leaf of the
+  scan-enable tree.
+- Every metal-only change also raises the metal revision: each bit that
+  changes has its wire moved from the driving tie to the opposite tie
+  beside it, so REVISION reads the new value.
+
+No metal-only change has been made yet. The first one gets its own plan and
+review.
+
+
 Floorplan
 =========
 
@@ -1343,6 +1547,20 @@ from ending. ``workload`` moves V about 100 times less than the bound and
 shows only that no event is false there. ``e1_edge`` and ``clear_race``
 rest on the scrub's pass timing and the crossing's round trip as they are
 today, with a margin of about 60 cycles and a sweep of 18 core cycles.
+
+Release 1.3 adds a directed bench, ``batik_pifo_revision_tb``
+(``eco/tb/batik_pifo_revision_tb.sv``), which drives the patched design by
+its ports and accesses REVISION over AHB-Lite. The run ``revision`` reads
+REVISION directly after an ID read, ``write`` writes it and reads it back,
+and ``core_reset`` reads it during a core reset and while STATUS.CORE_RESET
+reads 1. ``first_access`` reads it in the first cycle after each reset ends,
+``hold_window`` accesses it while the synchronizer still holds the register
+block in reset, and ``unmapped`` accesses 0x024 and above and 0x020 with
+other sizes. Each run requires the response and read data given in
+*Batik-PIFO interface*. The patched copy of the testbench no longer counts
+0x020 among its unmapped addresses. The bench is an extra bench of the
+sign-off configuration of release 1.3, and ``make eco13-bench`` runs it on
+the patched RTL.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
