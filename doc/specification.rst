@@ -17,10 +17,12 @@ operation a cycle gives at 1.1 GHz.
 
 Ports, handshakes and registers are specified in *Batik-PIFO interface*.
 
-This specification describes release 1.2, which adds a sticky scrub overrun
-flag (section Scrub overrun) to release 1.1, its frozen base, by a
-functional ECO on the routed database of 1.1. Figures that name a run come
-from release 1.1.
+This specification describes release 1.3. Release 1.1 is the frozen base.
+Release 1.2 adds a sticky scrub overrun flag (section Scrub overrun) by a
+functional ECO on the routed database of 1.1, and release 1.3 adds a
+revision register and spare cells (sections Revision register and Spare
+cells) by a second ECO on the routed database of 1.2. Figures that name a
+run come from release 1.1 unless the run is r20 or later.
 
 
 Function
@@ -314,15 +316,17 @@ Units
    * - register block
      - ``u_regs``
      - fabric
-     - AHB-Lite slave, ID, STATUS, FLOW_SELECT, fabric side of the crossings
+     - AHB-Lite slave, ID, STATUS, FLOW_SELECT, REVISION with its metal
+       revision ties (``u_revision``), fabric side of the crossings
    * - reset synchronizers
      - ``u_core_reset``, ``u_fabric_reset``
      - own clock
      - one each
 
-SRAMs, clock gates and synchronizers are instantiated only through their
-wrappers (``pifo_sram``, ``pifo_clock_gate``, ``pifo_sync``,
-``pifo_reset_sync``).
+SRAMs, clock gates, synchronizers and the metal revision ties are
+instantiated only through their wrappers (``pifo_sram``,
+``pifo_clock_gate``, ``pifo_sync``, ``pifo_reset_sync``,
+``pifo_revision``).
 
 
 Pipeline
@@ -1580,6 +1584,9 @@ modes, layout, the power grid and IR drop. CI runs on every landing:
   final stage, the overrun bench, and the ECO's own checks below with
   equivalence of its routed and synthesized netlists to the patched RTL
   (``make eco-ci``)
+- release 1.3's ECO on release 1.2's routed layout the same way, with the
+  revision and overrun benches on its patched RTL and the spare checks
+  (``make eco13-ci``)
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -1595,7 +1602,12 @@ Our own scripts cover what the sign-off command does not measure:
   keep-outs, channels, tap reach, pin sides, macro orientation and spacing,
   supply layers, scan chains and routing layers (``make check-floorplan``),
   and of the routed design, whose utilization must lie within 62 +/- 0.5%
-  (``make check-floorplan-routed``)
+  (``make check-floorplan-routed``). On release 1.3's layout it also holds
+  the spare clusters' mix, ties, open outputs, flop clocks, reach, spread,
+  halos and units and the opposite revision ties, and must first fail on a
+  copy with one spare input left floating (``make eco13-checks``). The scan
+  tracer there must first fail on a copy with a spare flop's scan enable
+  taken off its tie.
 - a sort of the router's own markers into those against the notch and the
   rest, which fails on any of the rest, on markers against the notch that
   the pending list does not carry, and on a pending row with none left

@@ -234,6 +234,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.4% routed
      - `r21_release_signoff.rst`_
+   * - r22
+     - 40491e9 (release 1.3 ECO)
+     - the ECO on r20's routed database through the final stage and the
+       hand-off; whole sign-off of release 1.3 with --record, SIGNOFF PASS
+     - +22.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - not reported (incremental)
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.5% routed (62.495%)
+     - `r22_eco_spares.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -252,3 +263,4 @@ stands beside this table.
 .. _r19_release_recheck.rst: r19_release_recheck.rst
 .. _r20_eco.rst: r20_eco.rst
 .. _r21_release_signoff.rst: r21_release_signoff.rst
+.. _r22_eco_spares.rst: r22_eco_spares.rst

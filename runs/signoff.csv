@@ -31,3 +31,19 @@ batik_pifo_eco,setup_slack_ns,0.014524
 batik_pifo_eco,synth_cells,24963
 batik_pifo_eco,timed_endpoints,25217
 batik_pifo_eco,wire_length_um,347633
+batik_pifo_eco13,bench_cycles,25740
+batik_pifo_eco13,bench_extract_latency_cycles,4
+batik_pifo_eco13,bench_ops_per_kcycle,1000
+batik_pifo_eco13,cell_area_um2,4447.24
+batik_pifo_eco13,core_area_um2,30407.9
+batik_pifo_eco13,die_area_um2,31181.8
+batik_pifo_eco13,excepted_endpoints,256
+batik_pifo_eco13,exceptions,18
+batik_pifo_eco13,hold_slack_ns,0.012457
+batik_pifo_eco13,max_delays_ns,0.9
+batik_pifo_eco13,period_ns,0.909
+batik_pifo_eco13,power_mw,231.919
+batik_pifo_eco13,setup_slack_ns,0.022618
+batik_pifo_eco13,synth_cells,24614
+batik_pifo_eco13,timed_endpoints,25217
+batik_pifo_eco13,wire_length_um,350039
