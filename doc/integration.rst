@@ -469,10 +469,16 @@ that. The chip's grid must keep its drop up to the block's M9 pins within
    * - Figure
      - Value
      - Run
-   * - Power
+   * - Power, release 1.3
+     - 231.9 mW, of which the spare flops' clock pins draw 0.013 mW
+     - r22
+   * - Drop inside the block, fed at every M9 strap, release 1.3
+     - 6.1 mV on the worst rail (0.87%)
+     - r22
+   * - Power, release 1.1
      - 231.8 mW
      - r16
-   * - Drop inside the block, fed at every M9 strap
+   * - Drop inside the block, release 1.1
      - 5.9 mV on VDD, 6.1 mV on VSS (0.87%)
      - r16
 
