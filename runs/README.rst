@@ -245,6 +245,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.5% routed (62.495%)
      - `r22_eco_spares.rst`_
+   * - r23
+     - 433ee7b (release 1.3)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       for releases 1.1, 1.2 and 1.3
+     - +22.6 (sign-off)
+     - 0
+     - +12.5 (sign-off)
+     - not reported (incremental)
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.5% routed (62.495%)
+     - `r23_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -264,3 +275,4 @@ stands beside this table.
 .. _r20_eco.rst: r20_eco.rst
 .. _r21_release_signoff.rst: r21_release_signoff.rst
 .. _r22_eco_spares.rst: r22_eco_spares.rst
+.. _r23_release_signoff.rst: r23_release_signoff.rst
