@@ -231,10 +231,9 @@ A dequeue request is taken at every ``core_clk`` edge at which
 
 ``deq_req_ready`` comes from a register and is forced low while
 ``core_rst_n`` is low. In the cycle that ends at edge N it is high when the
-tree holds an entry that no accepted request has claimed and at most one
-accepted request waits for its grant after edge N-1, counting a request
-taken at N-1 and not counting a grant that loads at N. Accepting a request
-claims one entry. Requests can be taken in consecutive cycles.
+inserts whose grant has loaded by edge N-1 outnumber the requests accepted
+by edge N-1, and at most one request accepted by edge N-1 has no grant
+loaded by edge N-1. Requests can be taken in consecutive cycles.
 
 Each accepted request produces exactly one result, in request order, unless a
 core reset intervenes. The result has no ready, so the consumer takes every
@@ -386,6 +385,8 @@ like a NONSEQ one.
   reset is undone by that reset.
 - ``ahb_hrdata`` is valid in the last cycle of an OKAY read and has no meaning
   otherwise.
+- Outside its own data phases the block drives ``ahb_hreadyout`` high and
+  ``ahb_hresp`` low.
 
 Every access ends in one of these ways:
 
@@ -484,17 +485,14 @@ Insert and extract in one cycle
 
 Two dequeue requests and one entry
   The first request taken claims the entry, and ``deq_req_ready`` stays low
-  until another insert is granted. A request is never taken without an entry
-  to claim, so an extract never meets an empty tree and never waits for an
-  insert.
+  until another insert's grant has loaded. A request is never taken without
+  an entry to claim, so an extract never meets an empty tree and never waits
+  for an insert.
 
 Weight write against an enqueue of that flow in flight
   An enqueue taken after the WEIGHT write's OKAY uses the new weight.
   Enqueues of that flow taken earlier may use either weight, and once one of
-  them has used the new weight every later one does. Of the enqueues taken
-  before the OKAY, only the last seven can still use the old value (those
-  still in the table stage, the operand register or the multiply stages
-  when the table write lands). The Flast write-back of
+  them has used the new weight every later one does. The Flast write-back of
   an enqueue never undoes a weight.
 
 SHIFT write against enqueues in flight
@@ -536,11 +534,14 @@ Full and empty
 ==============
 
 - Full: at 4,680 entries no insert is granted. The insert request waits in
-  the rank unit, the skid buffer fills and ``enq_ready`` drops. The first
-  extract granted makes room, and the waiting insert can go in the next
-  cycle.
+  the rank unit, the skid buffer fills and ``enq_ready`` drops once eight
+  enqueues wait behind the full tree: the insert request and seven behind
+  it. The first extract granted makes room, and the waiting insert can go in
+  the next cycle.
 - Empty: with no unclaimed entry ``deq_req_ready`` is low, including while
-  an enqueue is still in the rank unit. It rises once that insert is granted.
+  an enqueue is still in the rank unit. It rises in the cycle after the edge
+  at which that insert's grant loads (E+6 for an enqueue taken at E and
+  admitted at once).
 - OCCUPANCY counts an insert from its grant, one edge before the root takes
   it, and an extract from its grant, one edge before the result register
   loads.
@@ -555,6 +556,8 @@ asserted at any time and for any width. Each clock must run for at least
 two edges while its reset is asserted, because every flop behind the
 synchronizers resets synchronously, and must run while its reset is
 released. No port takes a transfer while the logic behind it is in reset.
+The core ports need neither ``fabric_clk`` nor a fabric reset, and
+``fabric_clk`` may stay stopped from power-up.
 
 Core reset alone
 ----------------
@@ -582,8 +585,9 @@ Fabric reset alone
 
 - ``ahb_hreadyout`` is high and ``ahb_hresp`` low while ``fabric_rst_n`` is
   low. A transfer in progress is dropped with no response.
-- FLOW_SELECT is 0 after the reset, and STATUS.CORE_RESET reads 1 for the
-  first two ``fabric_clk`` cycles after it.
+- FLOW_SELECT is 0 after the reset. STATUS.CORE_RESET reads 1 for address
+  phases at the third and fourth ``fabric_clk`` edges after ``fabric_rst_n``
+  rises, and the core's state from the fifth.
 - The core keeps scheduling with the SHIFT and weights it holds, and keeps
   LATE. The enqueue and dequeue ports see nothing of the reset.
 - A core access in flight is completed by the core exactly once, with its

@@ -70,6 +70,9 @@ Clocks and crossings
      - 50 ps / 8 ps
      - scan shift
 
+Function, resets and the crossings are specified at these periods only
+(both clocks at 10 ns in shift).
+
 Setup is closed at SS, 0.63 V, 100 C and hold at every corner. Timing uses
 5% OCV on cells and nets and 10% on the SRAM macros, whose only timing view
 is typical.
@@ -153,8 +156,10 @@ Fabric reset alone
 ------------------
 
 - The register block and the fabric half of the crossings are reset, and
-  FLOW_SELECT is 0. The acknowledge and core-state synchronizers read 1 for
-  the first two cycles, so ``STATUS.CORE_RESET`` reads 1 meanwhile.
+  FLOW_SELECT is 0. The acknowledge and core-state synchronizers read 1 until
+  they have sampled the core, so ``STATUS.CORE_RESET`` reads 1 for address
+  phases at the third and fourth ``fabric_clk`` edges after ``fabric_rst_n``
+  rises. The first two are the hold window (see below).
 - The core keeps scheduling with the SHIFT and the weights it holds.
 - A core access in flight is completed by the core exactly once, with its own
   copy of the payload, or not at all. It is never acknowledged to a newer
@@ -410,9 +415,9 @@ Arbiter
   insert is granted only while the occupancy is below 4,680.
 - The unclaimed count is inserts granted minus dequeue requests accepted.
   ``deq_req_ready`` (registered) is high in the cycle that ends at edge N
-  when an unclaimed entry exists and at most one request waits after edge
-  N-1, counting one taken at N-1 and not one whose grant loads at N.
-  Accepting a request claims one entry. An extract is therefore never granted on an
+  when the inserts whose grant has loaded by edge N-1 outnumber the requests
+  accepted by edge N-1, and at most one request accepted by edge N-1 has no
+  grant loaded by edge N-1. An extract is therefore never granted on an
   empty tree, and an accepted request never waits for an insert still in the
   rank unit.
 - The arbiter's empty flag is registered and is high when the occupancy is 0,
