@@ -82,6 +82,7 @@ early: $(FLOW_RESULTS)/3_place.def
 include verify.mk
 include eco/eco.mk
 include eco/release_1_3.mk
+include eco/release_1_4.mk
 
 # ROUTED LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros,

@@ -309,8 +309,9 @@ foreach cluster $clusters {
 # OPPOSITE REVISION TIES
 # Beside each tie of the metal revision, one of the other value with its
 # output open, so that a metal-only change flips the bit by one short wire.
+# The ties are the edit's own cells on an ECO and the start's on a new layout.
 set revision_ties {}
-foreach inst $new_insts {
+foreach inst [$block getInsts] {
   if { [string match *u_revision* [$inst getName]] && [regexp {^TIE(LO|HI)} [[$inst getMaster] getName]] } {
     lappend revision_ties $inst
   }

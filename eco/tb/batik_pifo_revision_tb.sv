@@ -11,7 +11,6 @@ module batik_pifo_revision_tb;
   localparam logic [11:0] SCRUB_STATUS_ADDRESS = 12'h01C;
   localparam logic [11:0] REVISION_ADDRESS = 12'h020;
   localparam logic [31:0] ID_VALUE = 32'h5049_4608;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_0130;   // major 1, minor 3, metal 0
 
   // TIMING
   localparam int     ACCESS_LIMIT = 400;         // fabric cycles a data phase may take
@@ -94,6 +93,7 @@ module batik_pifo_revision_tb;
 
   // CHECKS
   string  test_name = "";
+  logic [31:0] revision_value = 32'h0000_0130;  // major 1, minor 3, metal 0, or +revision=HEX
   int     errors = 0;
   longint core_cycle = 0;
 
@@ -301,7 +301,7 @@ module batik_pifo_revision_tb;
     if (response.error) fail($sformatf("REVISION %s %s answered ERROR", write ? "write" : "read", step));
     if (response.waits != 0) fail($sformatf("REVISION %s %s took %0d wait states", write ? "write" : "read", step,
                                             response.waits));
-    if (!write && response.data !== REVISION_VALUE) fail($sformatf("REVISION read %s returned 0x%08h", step,
+    if (!write && response.data !== revision_value) fail($sformatf("REVISION read %s returned 0x%08h", step,
                                                                    response.data));
   endtask
 
@@ -462,7 +462,7 @@ module batik_pifo_revision_tb;
     read_register(STATUS_ADDRESS, value);
     read_revision("right after a STATUS read");
     $display("revision: REVISION reads 0x%08h after ID, FLOW_SELECT, WEIGHT, STATUS and ERROR responses, with no wait state",
-             REVISION_VALUE);
+             revision_value);
   endtask
 
   // WRITES
@@ -650,6 +650,7 @@ module batik_pifo_revision_tb;
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("revision=%h", revision_value));
     start_test();
     case (test_name)
       "revision": run_revision();
