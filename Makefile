@@ -128,7 +128,8 @@ view-corners:
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
 # run in both modes, and our own scripts for what it does not measure, for
-# the frozen release 1.1, then for release 1.2's ECO and release 1.3's.
+# the frozen release 1.1, then for release 1.2's ECO, release 1.3's and
+# release 1.4.
 .PHONY: signoff
 
 signoff: handoff
@@ -137,6 +138,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory loop-slack
 	$(MAKE) --no-print-directory eco-signoff
 	$(MAKE) --no-print-directory eco13-signoff
+	$(MAKE) --no-print-directory rel14-signoff
 
 # CRITICAL LOOPS
 # The worst setup slack of each critical loop, read from the last whole
@@ -158,7 +160,8 @@ loop-slack:
 # check, the hand-off cell report and the timing views' corner order. Then
 # release 1.2's ECO on that layout through detailed routing, its bench, and
 # its own checks with equivalence to the patched RTL, and release 1.3's the
-# same way on the layout of release 1.2.
-ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci eco13-ci
+# same way on the layout of release 1.2. Last, release 1.4 laid out afresh
+# from its RTL, with its spares, benches and own checks.
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci eco13-ci rel14-ci
 
 FORCE:

@@ -18,7 +18,7 @@ REL14_EDITS     = eco/empty_edits.tcl
 REL14_CONFIG    = signoff/$(TOP)_rel14.toml
 REL14_BENCH     = eco/tb/batik_pifo_faults_tb.sv
 REL14_RUNS      = core_reset_refused core_reset_back_to_back core_reset_weight late_after_clear \
-                  stream_one_flow stream_word_pair stream_rotation
+                  stream_one_flow stream_word_pair stream_rotation near_flows
 REL14_SKEW      = eco/tb/batik_pifo_reset_skew_tb.sv
 REL14_SKEW_RUNS = replay_clear replay_write
 

@@ -9,9 +9,8 @@ synth = "build/synth/batik_pifo.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
-# The committed hand-off views are release 1.2's, built from the ECO and
-# held to that build by the ECO's configuration. Release 1.1's views stand
-# at its release commit.
+# The committed hand-off views are release 1.4's, held to that build by its
+# configuration. Release 1.1's views stand at its release commit.
 
 # DIRECTED BENCHES
 [[extra_bench]]

@@ -61,18 +61,5 @@ files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "eco/tb/batik_pifo_revision_tb.sv"]
 plusargs = ["+test=revision", "+test=write", "+test=core_reset", "+test=first_access", "+test=hold_window", "+test=unmapped"]
 
-# HAND-OFF VIEWS
-# Release 1.3's hand-off is the one committed. The abstract, timing views
-# and pin tables equal the ones that make eco13-handoff has just built, and
-# make eco13-views refreshes the committed copies.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/eco13/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/eco13/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.rst"
-built = "build/eco13/handoff/*.rst"
+# The committed hand-off views are release 1.4's, held to that build by its
+# configuration. Release 1.3's views stand at its release commit.

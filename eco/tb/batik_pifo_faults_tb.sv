@@ -147,6 +147,7 @@ module batik_pifo_faults_tb;
   typedef struct {
     int flow;
     int length;
+    bit extract;                                // one dequeue request at its acceptance
   } packet_t;
 
   packet_t send_queue [$];
@@ -185,6 +186,7 @@ module batik_pifo_faults_tb;
       vtime = 0;
     end else begin
       if (enq_valid && enq_ready === 1'b1) begin
+        if (send_queue[0].extract) requests_wanted++;
         void'(send_queue.pop_front());
         enqueued++;
         if (first_accept < 0) first_accept = core_cycle;
@@ -218,10 +220,11 @@ module batik_pifo_faults_tb;
     repeat (cycles) @(posedge core_clk);
   endtask
 
-  task automatic send(input int flow, input int length);
+  task automatic send(input int flow, input int length, input bit extract = 1'b0);
     packet_t packet;
     packet.flow = flow;
     packet.length = length;
+    packet.extract = extract;
     send_queue.push_back(packet);
   endtask
 
@@ -769,12 +772,12 @@ module batik_pifo_faults_tb;
   longint flast [int];
   longint expected_rank [int][$];
 
-  task automatic send_ranked(input int flow, input int length);
+  task automatic send_ranked(input int flow, input int length, input bit extract = 1'b0);
     longint last;
     last = flast.exists(flow) ? flast[flow] : 0;
     flast[flow] = finish_time(last, 0, increment(length, WINV_RESET, SHIFT_RESET));
     expected_rank[flow].push_back(flast[flow]);
-    send(flow, length);
+    send(flow, length, extract);
   endtask
 
   // Every flow's ranks in enqueue order, and all of them in rank order
@@ -807,21 +810,18 @@ module batik_pifo_faults_tb;
   endtask
 
   // Returns the cycles from the first acceptance to the last, both counted
-  task automatic stream(input string part, input int pattern [$], input int packets, input bit random_order,
-                        output longint cycles);
+  task automatic play(input string part, input packet_t packets [$], output longint cycles);
     int used [int];
     if (enqueued != 0 || result_flow.size() != 0) fail($sformatf("%s: the block is not empty", part));
     flast.delete();
     expected_rank.delete();
-    for (int index = 0; index < packets; index++) begin
-      int flow;
-      flow = random_order ? pattern[$urandom_range(pattern.size() - 1)] : pattern[index % pattern.size()];
-      used[flow] = 1;
-      send_ranked(flow, $urandom_range(STREAM_LENGTH_MAX, 0));
+    foreach (packets[index]) begin
+      used[packets[index].flow] = 1;
+      send_ranked(packets[index].flow, packets[index].length, packets[index].extract);
     end
     first_accept = -1;
     last_accept = -1;
-    wait_sent(4 * packets);
+    wait_sent(4 * packets.size());
     cycles = last_accept - first_accept + 1;
 
     // one more packet of each flow, read from the table
@@ -831,7 +831,7 @@ module batik_pifo_faults_tb;
       wait_sent(100);
       idle(LATE_SPACING);
     end
-    drain_all(4 * packets);
+    drain_all(4 * packets.size());
     check_ranks(part);
 
     // fresh tags and V for the next part
@@ -839,6 +839,19 @@ module batik_pifo_faults_tb;
     wait_core_ready();
     result_flow.delete();
     result_rank.delete();
+  endtask
+
+  task automatic stream(input string part, input int pattern [$], input int packets, input bit random_order,
+                        output longint cycles);
+    packet_t list [$];
+    for (int index = 0; index < packets; index++) begin
+      packet_t packet;
+      packet.flow = random_order ? pattern[$urandom_range(pattern.size() - 1)] : pattern[index % pattern.size()];
+      packet.length = $urandom_range(STREAM_LENGTH_MAX, 0);
+      packet.extract = 1'b0;
+      list.push_back(packet);
+    end
+    play(part, list, cycles);
   endtask
 
   task automatic timed_stream(input string part, input int pattern [$], input int packets, input bit random_order);
@@ -888,6 +901,213 @@ module batik_pifo_faults_tb;
     timed_stream($sformatf("flows %s of bank %0d at random", names, bank), flows, 1000, 1'b1);
   endtask
 
+  // NEAR FLOWS
+  // A flow f is followed one to four packets later by f ^ (1 << b), so the
+  // later packet is in multiply stage 1, the operand register, the table
+  // stage or the read port while f finishes. If the two are taken for one
+  // flow, f's Flast is not written back and f's packet after the stream is
+  // ranked from the old one. Neither flow has another packet near the pair,
+  // and the fillers keep to banks and words of their own.
+  localparam int FLOWS = 4096;
+  localparam int FLOW_BIT_COUNT = 12;
+  localparam int FILLER_COUNT = 5;
+  localparam int PAIR_BLOCK = 6;
+  localparam int HELD_BLOCK = 8;
+  localparam int HELD_EXTRACT_SLOT = 3;         // its request holds slot 0 in the finish stage
+  localparam int CUT_BLOCK = 16;
+  localparam int PARTNER_BLOCK = 12;
+  localparam int PARTNER_CASES = 8;
+  localparam int HELD_SHORTEST = 2;             // inc >= 2 keeps these ranks above the extracted ones
+
+  packet_t near_list [$];
+  int      fillers [FILLER_COUNT];
+  int      filler_turn;
+  bit      word_taken [int];                    // bank and word, as flow & 'hFEF
+
+  function automatic int table_word(input int flow);
+    return flow & 'hFEF;
+  endfunction
+
+  function automatic void near_start();
+    near_list.delete();
+    word_taken.delete();
+    filler_turn = 0;
+    for (int index = 0; index < FILLER_COUNT; index++) begin
+      fillers[index] = ((100 + 5 * index) << 5) | ((index % 2) << 4) | (2 + 3 * index);
+      word_taken[table_word(fillers[index])] = 1'b1;
+    end
+  endfunction
+
+  // Test flow and its neighbour in free words
+  function automatic int near_flow(input int seed, input int bit_index, input bit value);
+    int flow;
+    int neighbour;
+    flow = (seed * 2731 + 1499) % FLOWS;
+    for (int tries = 0; tries < FLOWS; tries++) begin
+      flow = value ? flow | (1 << bit_index) : flow & ~(1 << bit_index);
+      neighbour = flow ^ (1 << bit_index);
+      if (!word_taken.exists(table_word(flow)) && !word_taken.exists(table_word(neighbour))) break;
+      flow = (flow + 611) % FLOWS;
+    end
+    if (word_taken.exists(table_word(flow)) || word_taken.exists(table_word(neighbour))) fail("no free word left");
+    word_taken[table_word(flow)] = 1'b1;
+    word_taken[table_word(neighbour)] = 1'b1;
+    return flow;
+  endfunction
+
+  // Flow of a bank and half in a free word
+  function automatic int bank_flow(input int seed, input int bank, input int half);
+    int word;
+    int flow;
+    word = (seed * 37 + 11) % 128;
+    for (int tries = 0; tries < 128; tries++) begin
+      flow = (word << 5) | (half << 4) | bank;
+      if (!word_taken.exists(table_word(flow))) break;
+      word = (word + 1) % 128;
+    end
+    if (word_taken.exists(table_word(flow))) fail("no free word left");
+    word_taken[table_word(flow)] = 1'b1;
+    return flow;
+  endfunction
+
+  function automatic void near_add(input int flow, input int length, input bit extract = 1'b0);
+    packet_t packet;
+    packet.flow = flow;
+    packet.length = length;
+    packet.extract = extract;
+    near_list.push_back(packet);
+  endfunction
+
+  // Slots holding -1 take the next filler
+  function automatic void near_block(input int slots [$], input int shortest, input int extract_slot = -1);
+    foreach (slots[slot]) begin
+      int flow;
+      if (slots[slot] >= 0) begin
+        flow = slots[slot];
+      end else begin
+        flow = fillers[filler_turn];
+        filler_turn = (filler_turn + 1) % FILLER_COUNT;
+      end
+      near_add(flow, $urandom_range(STREAM_LENGTH_MAX, shortest), slot == extract_slot);
+    end
+  endfunction
+
+  function automatic void empty_slots(ref int slots [$], input int size);
+    slots.delete();
+    repeat (size) slots.push_back(-1);
+  endfunction
+
+  task automatic timed_near(input string part, input int lost);
+    longint cycles;
+    play(part, near_list, cycles);
+    if (cycles != longint'(near_list.size()) + longint'(lost)) begin
+      fail($sformatf("%s: %0d packets took %0d cycles from the first acceptance to the last, expected %0d", part,
+                     near_list.size(), cycles, near_list.size() + lost));
+    end
+    $display("%s: %s, %0d packets in %0d cycles", test_name, part, near_list.size(), cycles);
+  endtask
+
+  // Every bit, distance and order, one enqueue a cycle
+  task automatic near_pairs();
+    int slots [$];
+    int seed;
+    near_start();
+    seed = 0;
+    for (int bit_index = 0; bit_index < FLOW_BIT_COUNT; bit_index++) begin
+      for (int distance = 1; distance <= 4; distance++) begin
+        for (int value = 0; value < 2; value++) begin
+          int flow;
+          flow = near_flow(seed++, bit_index, value[0]);
+          empty_slots(slots, PAIR_BLOCK);
+          slots[0] = flow;
+          slots[distance] = flow ^ (1 << bit_index);
+          near_block(slots, 0);
+        end
+      end
+    end
+    timed_near("flows one bit apart at distances 1 to 4", 0);
+  endtask
+
+  // The table stage holds a second entry only after the finish stage has
+  // waited, so a dequeue request goes out as the packet three after f is
+  // accepted. The extract wins the next arbitration, f waits one cycle with
+  // its neighbour read into the second entry, and the stream loses that
+  // cycle. The extracts take the rank-1 packets sent first, and every other
+  // flow is sent once before them, so all tags stay live once V is 1.
+  task automatic held_entries();
+    int flows [$];
+    int bits [$];
+    int slots [$];
+    int seed;
+    near_start();
+    seed = 0;
+
+    // rank-1 packets
+    for (int index = 0; index < 2 * FLOW_BIT_COUNT; index++) near_add(near_flow(seed++, 4, 1'b0), 0);
+
+    // first tags
+    for (int bit_index = 0; bit_index < FLOW_BIT_COUNT; bit_index++) begin
+      for (int value = 0; value < 2; value++) begin
+        flows.push_back(near_flow(seed++, bit_index, value[0]));
+        bits.push_back(bit_index);
+        near_add(flows[$], $urandom_range(STREAM_LENGTH_MAX, HELD_SHORTEST));
+        near_add(flows[$] ^ (1 << bit_index), $urandom_range(STREAM_LENGTH_MAX, HELD_SHORTEST));
+      end
+    end
+    empty_slots(slots, HELD_BLOCK);
+    near_block(slots, HELD_SHORTEST);
+
+    // pairs with a waiting finish stage
+    foreach (flows[index]) begin
+      empty_slots(slots, HELD_BLOCK);
+      slots[0] = flows[index];
+      slots[4] = flows[index] ^ (1 << bits[index]);
+      near_block(slots, HELD_SHORTEST, HELD_EXTRACT_SLOT);
+    end
+    timed_near("distance 4 held in the table stage", flows.size());
+  endtask
+
+  // f, four other packets and f again, whose read meets f's write-back, then
+  // f once more five or seven packets on
+  task automatic own_write_back();
+    int slots [$];
+    near_start();
+
+    // every bank and half
+    for (int index = 0; index < 32; index++) begin
+      int flow;
+      flow = bank_flow(index, index % 16, index / 16);
+      empty_slots(slots, CUT_BLOCK);
+      slots[0] = flow;
+      slots[5] = flow;
+      slots[(index % 2 != 0) ? 10 : 12] = flow;
+      near_block(slots, 0);
+    end
+    timed_near("a flow five packets after itself", 0);
+  endtask
+
+  // f ^ 16 five packets after f waits one cycle behind f's write-back
+  task automatic word_partners();
+    int slots [$];
+    near_start();
+    for (int index = 0; index < PARTNER_CASES; index++) begin
+      int flow;
+      flow = bank_flow(index, (5 * index) % 16, index % 2);
+      empty_slots(slots, PARTNER_BLOCK);
+      slots[0] = flow;
+      slots[5] = flow ^ 16;
+      near_block(slots, 0);
+    end
+    timed_near("word partners five packets apart", PARTNER_CASES);
+  endtask
+
+  task automatic run_near_flows();
+    near_pairs();
+    held_entries();
+    own_write_back();
+    word_partners();
+  endtask
+
   // MAIN
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -901,6 +1121,7 @@ module batik_pifo_faults_tb;
       "stream_one_flow": run_stream_one_flow();
       "stream_word_pair": run_stream_word_pair();
       "stream_rotation": run_stream_rotation();
+      "near_flows": run_near_flows();
       default: fail("unknown test");
     endcase
     if (send_queue.size() != 0 || requests_wanted != 0) fail("stimulus left over");
