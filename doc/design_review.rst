@@ -10,7 +10,8 @@ testbench were brought up, and F4 to F8 come from a review of the design as
 built, done the same way. Rows P1 to P3 come from the review of the
 register-file clock gating of release 1.1, which was given the requirements,
 the plan and the design as built at release 1.0. Rows E1 to E10 belong to
-release 1.2 and V1 to V6 to release 1.3, each in a table of its own below.
+release 1.2, V1 to V11 to release 1.3 and W1 to W9 to release 1.4, each in
+a table of its own below.
 V1 to V6 come from a review of the plan of release 1.3, which was given the
 requirements, that plan, and the documents, RTL, ECO script and run records
 of release 1.2. Every row is a fault shown with a failing case.
@@ -600,3 +601,165 @@ configuration, or the ECO script.
        the data phase of an OKAY read, which the write is not. The
        specification's section Revision register says so.
      - ``write`` (a write, then a read of REVISION, both OKAY) (run r22)
+
+
+Release 1.4
+===========
+
+Release 1.4 mends four faults of release 1.3, each found by driving the
+block at its ports or by reading its reset crossings, and is laid out afresh
+from its RTL (*Batik-PIFO specification*, sections Core reset alone, Scrub
+overrun, Fabric reset alone and Forwarding and table hazards). Rows W1 to W4
+are those faults, each with its failing case. Rows W5 to W9 are the points
+where the mends or the layout take a form that needs its reason.
+
+The runs in code type are ``+test=`` runs of the fault bench
+``batik_pifo_faults_tb`` and the reset-skew bench
+``batik_pifo_reset_skew_tb``. ``make rel14-bench`` runs each of them on the
+RTL of release 1.3, where it must fail, and on release 1.4's, where it must
+pass. The results are those of run r26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - At 909 ps and 2.0 ns, ``core_rst_n`` falls 0.14 ns before a core
+       edge and is low for two. A word write of 3 to SHIFT takes its address
+       phase 2.0 ns after the fall, before CORE_RESET has crossed, so the
+       register block raises the request. The core left its drain state on
+       the first low sample of the restarted request synchronizer, is idle
+       when the request arrives and copies the payload. The register block
+       then sees CORE_RESET, answers ERROR and drops the request, but the
+       SHIFT load in the core's serve state does not look at the drop, and
+       SHIFT reads 3 after the sweep instead of 8. A WEIGHT write and a
+       clearing write of SCRUB_STATUS take the same path. Two back-to-back
+       SHIFT writes with the reset falling 1.3 to 2.1 ns after the first
+       OKAY get in another way: the acknowledge's fall and CORE_RESET cross
+       in separate synchronizers, so the second write starts a cycle before
+       CORE_RESET is seen.
+     - high
+     - The core leaves its drain state only when the request is low and its
+       reset state has fallen. The reset state falls at least 18 core
+       cycles after the fall of ``core_rst_n``, later than the register
+       block sees CORE_RESET and drops its request.
+     - ``core_reset_refused`` and ``core_reset_weight`` (120 points each)
+       and ``core_reset_back_to_back`` (160 points): 18 points of each fail
+       on release 1.3, none on 1.4 (r26)
+   * - W2
+     - 96 idle flows' tags lie at 1. Flow 4095 at WEIGHT 16383 moves V
+       252,153 in about 40 cycles, and LATE is set. Once the records have
+       moved on, a clearing write sticks. The tags, passed by 252,152, read
+       d = 9,992 ahead of V, which the scrub leaves, and the idle flows'
+       next packets are ranked from them, with LATE at 0 after they have
+       left.
+     - high
+     - The event is held until V[17:16] is two steps past its value in the
+       last cycle past the bound. A misread begins only in a cycle past the
+       bound and ends within 2^16 of V, so the hold covers it, and a clear
+       made while V stands still does not stick.
+     - ``late_after_clear`` fails on release 1.3 (LATE 0 right after the
+       clear and after the packets left) and passes on 1.4 (r26)
+   * - W3
+     - The fabric domain's synchronized reset rises between edges. At the
+       edge at which a request starts, the request register (next state
+       ``~rst & request_next``) and the payload gate (enable
+       ``request_start & ~rst``) can take it at different edges. When the
+       register loads 1 and the gate stays closed, the request is high for
+       one fabric cycle with the previous access's payload, and the idle
+       core performs that access again: a clearing write of SCRUB_STATUS
+       repeated over a new LATE, or a SHIFT write repeated after a core
+       reset.
+     - medium
+     - The payload gate loads at every request start, reset or not. At a
+       start the request is low and the core is idle or holds its own copy.
+       The other endpoints that cross within a cycle of a reset were read
+       in the RTL: the request register and the payload gate are the only
+       fabric ones, and on the core side the read data loads at every
+       finish whatever the reset (*Batik-PIFO specification*, section
+       Fabric reset alone).
+     - ``replay_clear`` and ``replay_write`` fail on release 1.3 (LATE 0,
+       SHIFT 5) and pass on 1.4 (r26)
+   * - W4
+     - With ``deq_req_valid`` low and ``enq_valid`` held high, 1,000
+       packets of one flow take 1,995 cycles, 400 alternating between flows
+       f and f ^ 16 take 795, and a rotation over five flows of different
+       words takes 1,199 for 1,000. An enqueue read that meets a write of
+       its bank and word is held, and in these streams every read, or every
+       fifth, meets the write-back of the packet five ahead of it.
+     - high (missed target)
+     - A write-back is left out when a later enqueue of its flow is in
+       flight or being read, and an enqueue read that meets its own flow's
+       write-back takes the Flast from the insert register and closes that
+       write's enable.
+     - ``stream_one_flow``, ``stream_word_pair`` and ``stream_rotation``
+       fail on release 1.3 and take one cycle a packet on 1.4, every rank
+       as the rank rules give it (r26)
+   * - W5
+     - The hold counts V in steps of 2^16 (V[17:16]) rather than keeping V's
+       value, so it lasts more than 2^16 and at most 2 x 2^16 of V, where
+       2^16 would do. Two bits and a flag cost three registers, against 19
+       for V's value.
+     - low
+     - ``hold_record`` and ``hold_active`` in ``u_rank.u_monitor``
+     - ``late_after_clear`` and the overrun bench with ``+hold`` (r26)
+   * - W6
+     - A write-back left out leaves an older Flast in the table while its
+       flow's later enqueue is in flight. Every enqueue of that flow that
+       follows is behind that one and takes its Flast by forwarding, and the
+       last of them writes its own. A scrub that reads the older tag may
+       rewrite it to V if it is far behind, which the later write-back then
+       overwrites, as for any write-back still in flight, and the scrub's
+       pending checks still count the write that was left out, so a scrub
+       commit that follows it is dropped as before.
+     - high (wrong order, avoided)
+     - the table holds a flow's last Flast once its last enqueue in flight
+       has finished
+     - the stream runs' rank checks, including one more enqueue of each
+       flow after the stream, and the locked testbench's eleven runs on the
+       RTL and both netlists (r26)
+   * - W7
+     - An enqueue still waits one cycle when it comes exactly five enqueues
+       after the other flow of its word and that flow did not return in
+       between: the write-back has no later enqueue of its flow to carry its
+       Flast. Dropping or delaying that write needs a free write cycle, which
+       an insert-only stream never leaves, and every further meeting of that
+       kind would need another write register. One write port a bank, one
+       word address for all banks and two flows a word set this limit.
+     - low
+     - stated in *Batik-PIFO specification* (Forwarding and table hazards)
+       and *Batik-PIFO interface* (Flows that share a table word)
+     - ``stream_word_pair`` prints the cost of that pattern, 1,166 cycles
+       for 1,000 packets on both releases, with no bar
+   * - W8
+     - The reset-skew fault cannot be shown by a simulation without delays,
+       since both endpoints always take the reset at the same edge. A gate
+       run with delays would show it only at a chosen skew.
+     - low
+     - The reset-skew bench forces the request register to the value that it
+       would load without the reset for the one cycle after the edge, as a
+       register that takes the reset an edge late does, and fails when it
+       finds no request start. It reaches inside the design and is run by
+       make only.
+     - ``replay_clear`` and ``replay_write`` (r26)
+   * - W9
+     - The mends change the finish stage's forwarding and write port, the
+       overrun monitor and two crossing endpoints. As an ECO on release
+       1.3's database they would be cones copied back to registers, which
+       repeats the compares that the forwarding already makes, and release
+       1.3 left 1.15 um2 below the routed ceiling of 62.5%.
+     - high (missed target, avoided)
+     - Release 1.4 is synthesized from its RTL and laid out by the flow of
+       release 1.1, and the spare step of release 1.3 places its spares. The
+       sign-off holds the ports, pins, pin order and outline of release
+       1.3's layout. The routed area of a fresh layout moves by tens of um2
+       with the netlist: release 1.3's RTL came to 62.0% (run r24), and a
+       first layout of release 1.4, whose table-entry select waited for the
+       finish stage's late hit, to 62.5% before the spares (run r25).
+     - routed utilization 62.37% with the spares, the sign-off's frozen
+       check on ports, pins, pin order and outline (r26)

@@ -216,7 +216,8 @@ consecutive cycles and drops only after the rank unit has stalled. It is low:
   it low
 - when the skid buffer is full, because a request waits on the admission
   window, the arbiter gave the extract its turn, the tree holds 4,680
-  entries, or a WEIGHT access holds the flow table
+  entries, a WEIGHT access holds the flow table, or table reads were held
+  (section Where requests meet, Flows that share a table word)
 
 Every accepted enqueue is inserted into the tree exactly once unless a core
 reset intervenes. An admitted enqueue that meets no stall reaches the root 7
@@ -329,9 +330,9 @@ words. Reserved bits read 0 and writes to them are ignored.
    * - 0x020
      - REVISION
      - RO
-     - 0x0000_0130 (constant)
+     - 0x0000_0140 (constant)
      - fabric
-     - [15:8] major release (1), [7:4] minor release (3), [3:0] metal
+     - [15:8] major release (1), [7:4] minor release (4), [3:0] metal
        revision (0)
 
 ID and REVISION are constants. A core reset leaves STATUS and FLOW_SELECT
@@ -346,10 +347,12 @@ traffic.
 
 LATE is set by every scrub overrun event (*Batik-PIFO specification*,
 section Scrub overrun) and stays set until a write with bit 0 set clears
-it. Writing 0 changes nothing and a read has no
-side effect. The event repeats in every cycle while its condition holds,
-which can last until the next pass end, so a clearing write sticks only once
-the condition has passed.
+it. Writing 0 changes nothing and a read has no side effect. The event
+repeats in every cycle from the one in which V has moved 2^17 past the
+monitor's reference until V has moved more than 2^16, and at most
+2 x 2^16, past its value in the last such cycle. A clearing write sticks
+only once that has passed, so no clearing write sticks while V stands still
+after an overrun.
 
 REVISION gives the release of the block. The major and minor releases change
 only with a release on every layer, and the metal revision with a change of
@@ -522,8 +525,11 @@ Reset during a SCRUB_STATUS access
   is 0 after it.
 
 Flows that share a table word
-  Flows f and f ^ 16 share a word of the flow table. A read that meets a write
-  of the same word is held one cycle. Nothing else is visible.
+  Flows f and f ^ 16 share a word of the flow table. The rank unit takes
+  one enqueue a cycle whatever the flows, except that an enqueue waits one
+  cycle when it comes exactly five enqueues after one of the other flow of
+  its word and that flow did not return in between, or when a scrub or
+  WEIGHT write of its word is under way. Nothing else is visible.
 
 Core access during the core reset sweep
   A core access that arrives during the sweep waits until the sweep ends, then

@@ -17,12 +17,18 @@ operation a cycle gives at 1.1 GHz.
 
 Ports, handshakes and registers are specified in *Batik-PIFO interface*.
 
-This specification describes release 1.3. Release 1.1 is the frozen base.
+This specification describes release 1.4. Release 1.1 is the frozen base.
 Release 1.2 adds a sticky scrub overrun flag (section Scrub overrun) by a
 functional ECO on the routed database of 1.1, and release 1.3 adds a
 revision register and spare cells (sections Revision register and Spare
-cells) by a second ECO on the routed database of 1.2. Figures that name a
-run come from release 1.1 unless the run is r20 or later.
+cells) by a second ECO on the routed database of 1.2. Release 1.4 mends the
+core access after a short core reset, the overrun flag after a clear, the
+request payload at a fabric reset and the rank unit's table hazards
+(sections Core reset alone, Scrub overrun, Fabric reset alone and Forwarding
+and table hazards). It is laid out afresh from its RTL with the outline and
+pins of 1.3, and its spare cells are placed on that layout as in 1.3.
+Figures that name a run come from release 1.1 unless the run is r20 or
+later.
 
 
 Function
@@ -147,9 +153,14 @@ Core reset alone
   the synchronized reset releases, so the fabric sees even the shortest core
   reset. Core accesses answer ERROR while the fabric sees it high. An access
   that arrives during the sweep waits until the sweep ends.
-- After a core reset the core serves no request until it has seen the
-  request low. Together with the request synchronizer's reset value of 1,
-  this keeps a short core reset from serving a request raised before it.
+- After a core reset the core serves no request until its reset state has
+  fallen and it has then seen the request low. The reset state falls at
+  least 18 core cycles (16.4 ns) after ``core_rst_n`` falls. By then the
+  register block has seen CORE_RESET, within five ``fabric_clk`` edges, and
+  has answered ERROR to any access that it started meanwhile and dropped its
+  request, and the core has seen the drop. An access answered ERROR is
+  therefore never served. With the request synchronizer's reset value of 1,
+  a short core reset also never serves a request raised before it.
 - The fabric domain keeps running.
 
 Fabric reset alone
@@ -169,6 +180,17 @@ Fabric reset alone
   before the access is served the core finishes the access without an
   acknowledge. After the reset no new request starts until the synchronized
   acknowledge is low.
+- The payload registers load at every request start, also at an edge at
+  which the reset asserts. The reset asserts between edges and can reach the
+  request register and the payload gate at different edges. A gate held by
+  the reset could let the request rise without its payload, and the core
+  would perform the previous access again. At a start the request is low
+  and the core is idle or holds its own copy, so a load in reset is
+  harmless. The request register and the payload gate are the only fabric
+  endpoints that cross to the core. On the core side the read data loads at
+  every finish, reset or not, so an acknowledge that takes the core reset an
+  edge late is seen with the data of its own access, and a write that takes
+  it late is wiped by the same reset.
 - An address phase that arrives while the synchronizer still holds the
   register block in reset (``fabric_rst_n`` already high) is recorded in a
   flop that only the raw ``fabric_rst_n`` clears, asynchronously. It is
@@ -534,15 +556,42 @@ stage.
 The finish stage does not drive the table. Every macro write input comes
 from flops (the enables, the per-bank half enables that form the masks, the
 word and the data), which load at E+5, so Flast lands in the table at E+6.
+The write enables alone pass one gate, which an enqueue read can close
+(below).
 
 A flow that returns after k other enqueues, with no stall, meets its own
 write-back in multiply stage 1 (k = 0), the operand register (k = 1), the
-table stage (k = 2), on its table read (k = 3), by a read held one cycle
-(k = 4), or in the table itself (k = 5 and more).
+table stage (k = 2), on its table read (k = 3), on its table read from the
+insert register (k = 4), or in the table itself (k = 5 and more).
 
 The macro returns unknown data for a read of the word being written at the
-same edge, and a word holds two flows (f and f ^ 16). An enqueue or weight
-read is held for a cycle when the write registers hold its bank and word. A
+same edge, and a word holds two flows (f and f ^ 16). Two rules keep
+write-backs off the enqueue reads:
+
+- A Flast is not written back when a later enqueue of its flow is in
+  multiply stage 1, the operand register or the table stage, or is being
+  read. That enqueue takes the Flast by forwarding and writes its own, so
+  the table holds a flow's last Flast once the last of its enqueues in
+  flight has finished. Until then every later enqueue of the flow is behind
+  that one and takes its Flast by forwarding too.
+- An enqueue read that meets its own flow's write-back in the write
+  registers goes ahead. The write-back has no later enqueue of its flow in
+  flight, so no Flast of the flow finishes in that cycle, and the insert
+  register still holds the one being written. The enqueue takes it from
+  there, and the write enable of that edge is closed, since the enqueue
+  writes its own.
+
+An enqueue or weight read is otherwise held for a cycle when the write
+registers hold its bank and word. That happens behind a scrub or weight
+write of its word, and behind a write-back of its word partner (the other
+flow of the word) that had no later enqueue of its flow in flight. A stream
+of one flow, of the two flows of a word, or of flows that return after four
+or more others, therefore takes one enqueue a cycle, and a partner that
+follows exactly five enqueues after the other flow of its word, with that
+flow not returning in between, loses one cycle. The partner's write cannot
+be dropped or delayed instead: there is one write port a bank and one word
+address for all banks, an insert-only stream leaves no free write cycle,
+and every further meeting of that kind would need another write register. A
 scrub read covers a whole row, so it is held when they hold any bank of that
 row.
 
@@ -656,7 +705,24 @@ remain and ``record[1]`` otherwise. An event is raised in every cycle in
 which the 6-bit difference ``V[17:12] - reference`` (mod 64) is 32 or more,
 and LATE is set at the next edge. With R the value of V at the reference pass end, an
 event is raised for every ``V - R >= 2^17``, can be raised from
-``V - R = 2^17 - 4,095`` and is never raised below that.
+``V - R = 2^17 - 4,095`` and is never raised below that. Call such a cycle a
+cycle past the bound.
+
+The event is then held. A tag that V has passed by b, with 3 x 2^16 < b <
+2^18, reads as ``d = 2^18 - b`` ahead of V, below 2^16, so as live. It stays
+so until V has passed it by 2^18, up to 2^16 more of V, and a visit of its
+row leaves it, since the scrub rewrites only tags that read as far behind.
+Such a misread can only begin in a cycle past the bound, because the tag's
+row was last visited before it was misread, and at that visit it lay at most
+2^16 behind a V that was not before the reference. Once V has passed the
+tag by 2^18 it reads as behind V again, and misreading it anew takes V a
+further 3 x 2^16 from that visit, which is past the bound again. The
+monitor keeps V[17:16] of the last cycle past the bound (``hold_record``)
+and raises the event in every cycle after it until V[17:16] is two steps
+past that record, which is more than 2^16 and at most 2 x 2^16 of V after
+that cycle. V moves by less than 2^16 a cycle, so V[17:16] moves by at most
+one step a cycle and cannot pass the second step unseen. A core reset
+clears the hold.
 
 The reference is never after the last visit of a row whose tag is in use:
 
@@ -689,12 +755,14 @@ LATE is set once two passes and the wait reach 2^17 - 4,095 of V:
   bench's run ``backlog`` drives one flow so: s = 8 left LATE at 0 over 80
   packets, and s = 14 set it 228 cycles into the backlog (r20).
 
-Every misread is flagged, and on a steady port the flag comes at about half
-the scale at which a tag can be misread (about 11 at the full operation
-rate, section Scrub). A longer wait in the rank unit, such as a request held
-at the window across a pass end, adds its own movement of V. While the
-condition lasts the event recurs in every cycle, so a clearing write takes
-effect only once the records have moved on.
+Every misread is flagged, also one after a clearing write, and on a steady
+port the flag comes at about half the scale at which a tag can be misread
+(about 11 at the full operation rate, section Scrub). A longer wait in the
+rank unit, such as a request held at the window across a pass end, adds its
+own movement of V. The event recurs in every cycle past the bound and of
+its hold, so a clearing write sticks only once V has moved more than 2^16
+(at most 2 x 2^16) past its value in the last cycle past the bound. While V
+stands still after an overrun, no clearing write sticks.
 
 Core reset sweep
 ----------------
@@ -902,8 +970,8 @@ Sources of the fields
   tie cell a bit (four tie-low cells at revision 0). Synthesis keeps these
   cells rather than folding their values into the read mux, so each bit
   stays a wire from a tie.
-- The ECO places beside each of those ties one of the opposite value, with
-  its output open. A metal-only change then flips a bit by moving one short
+- The spare step places beside each of those ties one of the opposite
+  value, with its output open. A metal-only change then flips a bit by moving one short
   wire from one tie to the other. The opposite ties are not in the wrapper,
   since in the RTL they would serve no function (item V6 in *Batik-PIFO
   design review*).
@@ -934,10 +1002,11 @@ review* gives the failing cases of a smaller edit.
 Spare cells
 ===========
 
-Release 1.3 places spare cells, so that a logic fix found after the base
-layers are made needs new metal masks only. They stand in clusters, each
-around one tie-low cell, and are placed by the ECO on the routed database of
-release 1.2 (``eco/spares.tcl``).
+Spare cells let a logic fix found after the base layers are made need new
+metal masks only. They stand in clusters, each around one tie-low cell, and
+are placed on a routed database by ``eco/spares.tcl``: in release 1.3 by the
+ECO on the layout of release 1.2, and in release 1.4 on its own layout with
+no other edit.
 
 Cluster mix
 -----------
@@ -997,7 +1066,8 @@ A cluster without a flop takes 0.846 um2, and one with a flop 1.385 um2.
   every output is left open. The flop's D, SI and SE are tied in the same
   way, so it is in no scan chain.
 - A spare flop's clock pin hangs on the nearest leaf net of its unit's tree
-  that holds fewer sinks than the fullest leaf of release 1.2 (43). That is
+  that holds fewer sinks than the fullest leaf of the layout before the
+  spares (43 in release 1.2, 54 in release 1.4). That is
   the fabric tree for the register block and the core tree for every other
   unit. Its tied pins are then timed like any other endpoint, and its clock
   pin is the only load of a spare that switches.
@@ -1007,8 +1077,8 @@ A cluster without a flop takes 0.846 um2, and one with a flop 1.385 um2.
   ``level3``, ``refill`` (refill select), ``dequeue``, ``rank``, ``access``
   (core access), ``regs`` (register block) and ``crossings``
   (synchronizers). The tie net of a cluster is ``spare_<unit>_<n>_low``.
-- Beside each of the four metal-revision ties the ECO places one of the
-  opposite value, ``spare_revision_<bit>_tiehi``, with its output open.
+- Beside each of the four metal-revision ties the spare step places one of
+  the opposite value, ``spare_revision_<bit>_tiehi``, with its output open.
 
 Placement, count and reach
 --------------------------
@@ -1018,7 +1088,7 @@ nearest cluster's TIELO, in a straight line. Taps, fill, decap, macros and
 the spares themselves are not logic cells. A reach of 40 um puts a cluster
 within 57 um of Manhattan wire of any logic that a fix would touch.
 
-- Clusters are chosen greedily from the placed logic of release 1.2. Cells
+- Clusters are chosen greedily from the placed logic. Cells
   are counted in 4 um bins, and each step takes the bin that reaches the
   most cells not yet covered within 37 um, which leaves 3 um for the bin's
   size and for legalization. Any cell still beyond 38 um then gets a
@@ -1032,30 +1102,22 @@ within 57 um of Manhattan wire of any logic that a fix would touch.
   centroid of its cells. Coverage comes first: if the count must fall, the
   top-up goes before any cluster that covers cells.
 
-On the routed layout of release 1.3 (run r22) the cover takes 13 clusters
+On the routed layout of release 1.4 (run r26) the cover takes 12 clusters
 and the top-up 6 more (enqueue, arbiter, refill, dequeue, core access and
-crossings), 19 in all, 10 of them with a flop. The worst reach is 37.9 um.
+crossings), 18 in all, 9 of them with a flop. The worst reach is 38.6 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Budget (run r22)
+   * - Budget (run r26)
      - Area (um2)
-   * - headroom to 62.5% of the core over release 1.2 (4,599.8 of cells and
-       taps, 10,874 of macros, 24,802 of core)
-     - 27.46
-   * - revision edit, 51 logic cells and 4 ties
-     - 4.68
-   * - 19 clusters and 4 opposite ties
-     - 21.64
-   * - left for hold buffers (none needed)
-     - 1.15
-
-The edit came out 0.9 um2 above the estimate of the plan, since the cones
-are copied back to ports and registers and so repeat the address decode.
-The reserve for hold buffers is therefore 1.15 um2, about 15 BUFx2, not
-2 um2. Hold repair on the edited paths needed none, and one cluster fewer
-would leave a unit or a cell uncovered.
+   * - headroom to 62.5% of the core over the layout before the spares
+       (4,575.1 of cells and taps, 10,874.1 of macros, 24,802 of core)
+     - 52.0
+   * - 18 clusters and 4 opposite ties
+     - 20.3
+   * - left
+     - 31.8
 
 Using a spare
 -------------
@@ -1557,6 +1619,17 @@ shows only that no event is false there. ``e1_edge`` and ``clear_race``
 rest on the scrub's pass timing and the crossing's round trip as they are
 today, with a margin of about 60 cycles and a sweep of 18 core cycles.
 
+With ``+hold`` the bench checks the clearing rule of release 1.4 (section
+Scrub overrun), and ``make rel14-bench`` and the sign-off configuration of
+release 1.4 run it so. Where a run clears LATE after an overrun, a clearing
+write with V at the event and one at the last V of the hold must leave LATE
+at 1, and one after V has been moved past the hold, in steps small enough
+for the records to keep up, must clear it. ``clear_race`` sends a sixth
+extract so that the event ends in that cycle. On release 1.3 with ``+hold``
+the seven runs that clear LATE fail, and so do ``clear``, ``map``,
+``clear_race`` and ``e1_edge`` on copies of release 1.4's monitor whose hold
+ends one step early or never ends.
+
 Release 1.3 adds a directed bench, ``batik_pifo_revision_tb``
 (``eco/tb/batik_pifo_revision_tb.sv``), which drives the patched design by
 its ports and accesses REVISION over AHB-Lite. The run ``revision`` reads
@@ -1568,8 +1641,74 @@ block in reset, and ``unmapped`` accesses 0x024 and above and 0x020 with
 other sizes. Each run requires the response and read data given in
 *Batik-PIFO interface*. The patched copy of the testbench no longer counts
 0x020 among its unmapped addresses. The bench is an extra bench of the
-sign-off configuration of release 1.3, and ``make eco13-bench`` runs it on
-the patched RTL.
+sign-off configurations of releases 1.3 and 1.4 (with ``+revision=00000140``
+for 1.4), and ``make eco13-bench`` and ``make rel14-bench`` run it on the
+patched RTL.
+
+Release 1.4 adds a fault bench, ``batik_pifo_faults_tb``
+(``eco/tb/batik_pifo_faults_tb.sv``), which drives the design by its ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=core_reset_refused``
+     - a core reset low for two core edges, its fall swept in 50 ps steps
+       over 120 points from 4.95 ns before to 1.0 ns after the address phase
+       of a word write of 3 to SHIFT: SHIFT reads 8 after every point
+   * - ``+test=core_reset_back_to_back``
+     - two back-to-back SHIFT writes (5, then 3), the reset falling in 50 ps
+       steps from 0.05 to 4.0 ns after the first write's OKAY, low for two
+       core edges and then for three (160 points): SHIFT reads 8 after every
+       point
+   * - ``+test=core_reset_weight``
+     - the sweep of the first run around a WEIGHT write of 411 to flow 2300
+       right after its FLOW_SELECT write: the flow's WEIGHT reads 256
+   * - ``+test=late_after_clear``
+     - 96 idle flows' tags near 0, V moved 252,153 in about 40 cycles by flow
+       4095 at WEIGHT 16383, LATE cleared after 2,000 idle cycles, then one
+       packet of each idle flow: the clear does not stick while V stands
+       still, and LATE reads 1 after every packet has left
+   * - ``+test=stream_one_flow``
+     - 1,000 enqueues of one flow with ``enq_valid`` held high and no
+       dequeue: one a cycle, and every rank, also of one more enqueue after
+       the stream, as the rank rules give it
+   * - ``+test=stream_word_pair``
+     - the same for 400 enqueues alternating between the two flows of a
+       word. It also times the case that still waits (section Forwarding
+       and table hazards) and prints its cycles with no bar.
+   * - ``+test=stream_rotation``
+     - the same for 1,000 enqueues over five flows of different words in
+       turn and 1,000 over eight flows of one bank at random
+   * - ``+test=near_flows``
+     - for every flow bit and both orders, a flow and its one-bit neighbour
+       one to four enqueues apart, also with the neighbour held in the
+       table stage's second entry behind a waiting finish stage (24
+       extracts), a flow meeting its own write-back on its read, and word
+       partners five apart: every rank, and one more enqueue of each flow,
+       as the rank rules give it, one enqueue a cycle, or exactly one lost
+       cycle for each extract and each partner
+
+A second bench, ``batik_pifo_reset_skew_tb``
+(``eco/tb/batik_pifo_reset_skew_tb.sv``), models a fabric reset that reaches
+the request register an edge later than the payload gate, which a
+simulation without delays cannot show. It asserts ``fabric_rst_n`` just
+before the edge at which a core access's request starts, and for that one
+cycle forces the request register to the value that it would load without
+the reset. ``replay_clear`` clears LATE, lets an overrun set it again and
+starts a WEIGHT read so: LATE must stay 1. ``replay_write`` writes SHIFT,
+resets the core and starts a WEIGHT read so: SHIFT must stay 8. The run
+fails when the model finds no request start. The bench reaches inside the
+design, so it is not a bench of the sign-off.
+
+``make rel14-bench`` first runs every run of both benches on the RTL of
+release 1.3, where each must fail, and then on release 1.4's. The fault
+bench is an extra bench of the sign-off configuration of release 1.4.
+``near_flows`` answers a survivor of the sign-off's mutant check in the
+write-back compare (``operand_flow[8]`` stuck at 0). It fails on that
+mutant and on 14 other faults planted by hand in the compares, their valid
+terms and the own-write test, and on release 1.3 only on its cycle counts.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
@@ -1592,6 +1731,11 @@ modes, layout, the power grid and IR drop. CI runs on every landing:
 - release 1.3's ECO on release 1.2's routed layout the same way, with the
   revision and overrun benches on its patched RTL and the spare checks
   (``make eco13-ci``)
+- release 1.4 from its patched RTL through the flow at full size, the spare
+  step and the final stage, with the early sign-off check on its placed
+  layout, its fault, reset-skew, revision and overrun benches, and its own
+  checks below with equivalence of its routed and synthesized netlists to
+  the patched RTL (``make rel14-ci``)
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -1607,10 +1751,11 @@ Our own scripts cover what the sign-off command does not measure:
   keep-outs, channels, tap reach, pin sides, macro orientation and spacing,
   supply layers, scan chains and routing layers (``make check-floorplan``),
   and of the routed design, whose utilization must lie within 62 +/- 0.5%
-  (``make check-floorplan-routed``). On release 1.3's layout it also holds
-  the spare clusters' mix, ties, open outputs, flop clocks, reach, spread,
-  halos and units and the opposite revision ties, and must first fail on a
-  copy with one spare input left floating (``make eco13-checks``). The scan
+  (``make check-floorplan-routed``). On the layouts of releases 1.3 and 1.4
+  it also holds the spare clusters' mix, ties, open outputs, flop clocks,
+  reach, spread, halos and units and the opposite revision ties, and must
+  first fail on a copy with one spare input left floating
+  (``make eco13-checks``, ``make rel14-checks``). The scan
   tracer there must first fail on a copy with a spare flop's scan enable
   taken off its tie.
 - a sort of the router's own markers into those against the notch and the
@@ -1680,6 +1825,22 @@ Each was first seen to fail on a planted fault. Known weaknesses:
 - An enable held high on a register-file gate costs power and changes no
   output, so no simulation can show it. The sign-off's power figure on the
   workload shows it, by group (``scripts/power_groups.py``).
+- The reset-skew bench models a late reset at the request register alone.
+  The other endpoints that cross within a cycle of a reset were read in the
+  RTL, not simulated with a skew (section Fabric reset alone).
+- ``core_reset_back_to_back`` fails on release 1.3 only with the fabric
+  clock's edges 0.24 to 0.54 ns after a core edge, and the run uses 0.442
+  ns. Its points with the reset low for three core edges pass on both
+  releases. No sweep point of the three core-reset runs is answered OKAY,
+  so the case of an OKAY wiped by the reset is seen only in the first write
+  of ``core_reset_back_to_back``.
+- ``late_after_clear`` misreads 4 of the 96 tags on release 1.3, not most of
+  them, because the first misread packet to leave moves V past the 2^18
+  wrap and the later tags then read as behind. It requires LATE, not a
+  count of misreads.
+- The overrun bench's ``backlog`` run with ``+hold`` expects the bound to
+  still be passed when the scale-14 backlog has drained. That rests on the
+  pass timing as it is today, not on a rule of the specification.
 
 The block is one level, so its own timing is the flat timing and no separate
 flat run is needed.
