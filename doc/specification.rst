@@ -1784,8 +1784,8 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   backtoback, fill_drain and workload runs. The mutants check proves the
   slot-7 mutant equivalent (``Property proved``) when its proof ends within
   the time limit, and lists it as a survivor when it does not. In run r17
-  it was set aside by the check's own rule, and in r18 and in the ECO's run
-  r20 it survived.
+  it was set aside by the check's own rule, and in r18, in the ECO's run
+  r20 and in release 1.4's run r26 it survived.
 - An inverted clock pin on the read-data clock gate of the core access
   (``u_core_access.u_data_gate``) changes timing only, and no simulation
   without delays can show it. The gated clock then rises at the falling

@@ -256,6 +256,39 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.5% routed (62.495%)
      - `r23_release_signoff.rst`_
+   * - r24
+     - eb58943 (release 1.3's sources)
+     - release 1.3's netlist laid out afresh by the flow to the final stage,
+       not signed off
+     - +7.0 (flow extraction)
+     - 0
+     - +12.7
+     - 4
+     - 70, all against the notch
+     - 62.0% routed (4,494 um2 of cells and taps)
+     - `r24_fresh_layout_trial.rst`_
+   * - r25
+     - 81edc08 with its patch's first select
+     - release 1.4's first netlist laid out afresh to the final stage, over
+       the ceiling before spares, not carried on
+     - +8.5 (flow extraction)
+     - 0
+     - +12.6
+     - 2
+     - 70, all against the notch
+     - 62.5% routed before spares (4,626 um2)
+     - `r25_release_1_4_first_layout.rst`_
+   * - r26
+     - 81edc08 (layout), 4b6f478 (configuration)
+     - release 1.4 laid out afresh, spares placed, final stage and hand-off;
+       whole sign-off with --record, SIGNOFF PASS
+     - +31.7 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 7
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.37% routed with spares (4,595.4 um2)
+     - `r26_release_1_4.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -276,3 +309,6 @@ stands beside this table.
 .. _r21_release_signoff.rst: r21_release_signoff.rst
 .. _r22_eco_spares.rst: r22_eco_spares.rst
 .. _r23_release_signoff.rst: r23_release_signoff.rst
+.. _r24_fresh_layout_trial.rst: r24_fresh_layout_trial.rst
+.. _r25_release_1_4_first_layout.rst: r25_release_1_4_first_layout.rst
+.. _r26_release_1_4.rst: r26_release_1_4.rst

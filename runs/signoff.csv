@@ -47,3 +47,19 @@ batik_pifo_eco13,setup_slack_ns,0.022618
 batik_pifo_eco13,synth_cells,24614
 batik_pifo_eco13,timed_endpoints,25217
 batik_pifo_eco13,wire_length_um,350039
+batik_pifo_rel14,bench_cycles,25731
+batik_pifo_rel14,bench_extract_latency_cycles,4
+batik_pifo_rel14,bench_ops_per_kcycle,1000
+batik_pifo_rel14,cell_area_um2,4416.5
+batik_pifo_rel14,core_area_um2,30407.9
+batik_pifo_rel14,die_area_um2,31181.8
+batik_pifo_rel14,excepted_endpoints,256
+batik_pifo_rel14,exceptions,18
+batik_pifo_rel14,hold_slack_ns,0.012277
+batik_pifo_rel14,max_delays_ns,0.9
+batik_pifo_rel14,period_ns,0.909
+batik_pifo_rel14,power_mw,231.974
+batik_pifo_rel14,setup_slack_ns,0.031714
+batik_pifo_rel14,synth_cells,25044
+batik_pifo_rel14,timed_endpoints,25239
+batik_pifo_rel14,wire_length_um,344957
