@@ -289,6 +289,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.37% routed with spares (4,595.4 um2)
      - `r26_release_1_4.rst`_
+   * - r27
+     - b0c73e1 (release 1.4)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       for releases 1.1, 1.2, 1.3 and 1.4
+     - +31.7 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 7
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.37% routed with spares
+     - `r27_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -312,3 +323,4 @@ stands beside this table.
 .. _r24_fresh_layout_trial.rst: r24_fresh_layout_trial.rst
 .. _r25_release_1_4_first_layout.rst: r25_release_1_4_first_layout.rst
 .. _r26_release_1_4.rst: r26_release_1_4.rst
+.. _r27_release_signoff.rst: r27_release_signoff.rst
