@@ -1852,6 +1852,11 @@ Open items
 - The router's own count marks each of the 35 pins on the notch's inner
   edges against the notch (section Floorplan, Pins). The sign-off's routing
   and DRC checks pass at those pins.
-- Global routing ends with a few tracks of overflow in the strip between
-  the north band and the level-1 and level-2 columns (6 in run r12, 8 in
-  run r16), although detailed routing leaves no other marker.
+- Global routing ends with a few tracks of overflow, in the strip between
+  the north band and the level-1 and level-2 columns on release 1.1's layout
+  (6 in run r12, 8 in run r16), and 7 on release 1.4's layout (run r26),
+  whose tightest area is at (81, 42) um. Detailed routing leaves no other
+  marker.
+- An enqueue that comes exactly five enqueues after the other flow of its
+  word, that flow not returning in between, waits one cycle (section
+  Forwarding and table hazards).
