@@ -1,0 +1,1 @@
+s/(marks_remain | debt_pending)/(marks_remain)/
