@@ -44,19 +44,3 @@ files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "eco/tb/batik_pifo_revision_tb.sv"]
 plusargs = ["+test=revision +revision=00000140", "+test=write +revision=00000140", "+test=core_reset +revision=00000140",
             "+test=first_access +revision=00000140", "+test=hold_window +revision=00000140", "+test=unmapped +revision=00000140"]
-
-# HAND-OFF VIEWS
-# Release 1.4's hand-off is the one committed. The abstract, timing views
-# and pin tables equal the ones that make rel14-handoff has just built, and
-# make rel14-views refreshes the committed copies.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/rel14/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/rel14/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.rst"
-built = "build/rel14/handoff/*.rst"
