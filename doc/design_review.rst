@@ -763,3 +763,157 @@ pass. The results are those of run r26.
        finish stage's late hit, to 62.5% before the spares (run r25).
      - routed utilization 62.37% with the spares, the sign-off's frozen
        check on ports, pins, pin order and outline (r26)
+
+
+Release 1.5
+===========
+
+Release 1.5 mends two faults that release 1.4 leaves, both parts of faults
+of release 1.3 whose mends did not cover every case, and is laid out afresh
+from its RTL (*Batik-PIFO specification*, sections Scrub overrun and
+Forwarding and table hazards). Rows X1 and X2 are those faults, each with
+its failing case. Rows X3 to X9 are the points where the mends, the benches
+or the layout take a form that needs its reason.
+
+The runs in code type are ``+test=`` runs of the fault bench
+``batik_pifo_faults_tb``. ``make rel15-bench`` runs each new one on the RTL
+of release 1.4, where it must fail, and on release 1.5's, where it must
+pass, together with every run of release 1.4's fault and reset-skew benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - At the reset values, 96 idle flows leave tags at 1 and LATE is
+       cleared. Flow 4090 at WEIGHT 16383 moves V to 131,071, V rests 20
+       cycles while the scrub rewrites some idle tags to 131,071, and four
+       more packets move V to 372,473, all inside one scrub pass. The 6-bit
+       difference to the reference wraps once V has moved 2^18, so the
+       cycles after that are not past the bound, and the hold counts from
+       a cycle inside the burst and ends before the burst does. The
+       rewritten tags, 241,402 behind V, read 20,742 ahead, a clearing
+       write made with V standing still sticks, and the idle flows' next
+       packets are ranked from those tags with LATE at 0 after they have
+       left.
+     - high
+     - Each record keeps a flag from the first cycle past its bound until
+       it is dropped, and the flags move with the records at a pass end.
+       The bound is then passed for every ``V - R >= 2^17`` counted without
+       wrapping, so every misread begins in a cycle past the bound, and the
+       hold counts from the last of them.
+     - ``burst_wrap`` fails on release 1.4 (LATE 0 after the clear and
+       after the packets left, 29 of 96 packets misread) and passes on 1.5;
+       the monitor's unit bench
+   * - X2
+     - With ``deq_req_valid`` low and ``enq_valid`` held high, 1,000
+       packets in periods of six (f, four flows of other words, f ^ 16)
+       take 1,166 cycles, and in periods of ten (five flows, then their
+       partners) 1,100. An enqueue read that meets the write-back of the
+       other flow of its word waits a cycle, since the macro returns unknown
+       data for a read of the word written at that edge.
+     - high (missed target)
+     - The read goes ahead and that write is closed. The enqueue takes its
+       own half from the write registers if the write holds it, and its
+       entry carries the other half's Flast and writes it with its own
+       write-back. An enqueue of the carried flow takes the Flast from the
+       carrier, which drops it.
+     - ``partner_streams`` fails on release 1.4 on every timed part (1,166,
+       1,100, 1,100 and 1,199 cycles for the periodic streams) and takes
+       one cycle a packet on 1.5 with every rank as the rank rules give
+       it; ``near_flows`` with ``+partner_wait=0``
+   * - X3
+     - The flags need the difference to each of the three records, where
+       release 1.4 formed only the reference's. Three 6-bit subtractors and
+       three registers keep the resolution of the records. Counting V's
+       movement since the reference in more bits would need a wider record
+       for each of the three.
+     - low
+     - ``passed`` and ``past`` in ``u_rank.u_monitor``
+     - ``burst_wrap``, the unit bench, the overrun bench with ``+hold
+       +sticky``
+   * - X4
+     - The read of f five enqueues earlier returned the whole word, so its
+       entry could keep the other half for f ^ 16. That copy would need 32
+       bits in each of five entries, a second read network to select it and
+       updates for every write to that half while it waits. Carrying the
+       Flast that the closed write held needs 19 bits in each entry and no
+       update, since no other write of that half can come while it is
+       carried.
+     - medium (area)
+     - ``owe`` and ``owed`` in the table stage's entries, the operand
+       register and both multiply stages. One read network now serves both
+       table entries and the weight port, since only one enqueue or weight
+       read is made a cycle, which saves the second network. Synthesis
+       gives 14,083.0 um2 against 14,077.3 for release 1.4.
+     - ``partner_streams``, ``near_flows`` and 27 faults planted by hand
+       in the new logic, of which the fault bench kills 24, the monitor's
+       unit bench one and two are equivalent (row X8)
+   * - X5
+     - A carried Flast is a tag computed before the carrier's read and can
+       pass through several carriers. If a pass ended while it is carried,
+       it could land after the visit of its row in a later pass with an
+       origin older than the monitor's reference.
+     - medium
+     - A read of word 127 is not compared while an entry carries a Flast,
+       as while marked entries remain, so no pass ends while a Flast is
+       carried. A flow's partner returning every five enqueues for a long
+       stretch holds the pass end off, and LATE may then be set early.
+     - the unit bench, with a copy whose hold on word 127 leaves the carried
+       Flasts out
+   * - X6
+     - An enqueue read still waits a cycle behind a scrub or weight write of
+       its bank and word. Taking those over would need a carried winv as
+       well, and a scrub write carried past a later write-back of the same
+       half would land over it.
+     - low
+     - A scrub write takes a write cycle with no finish, two edges after
+       its read in a free read cycle, so it can meet only the second
+       enqueue read after a pause. A weight write ends a weight access,
+       during which enqueue reads pause anyway. Stated in *Batik-PIFO
+       interface* (Flows that share a table word).
+     - no bench times a read behind a scrub write
+   * - X7
+     - The overrun bench's ``clear_race`` ended its pulse by the 6-bit
+       difference wrapping at the fifth extract, which is the fault of row
+       X1. On release 1.5 the event lasts until the records move on, and
+       every clearing write of the sweep leaves LATE at 1.
+     - low
+     - With ``+sticky`` the run lets V stand still until every record has
+       moved on and ends the hold with two smaller extracts (*Batik-PIFO
+       specification*, section Verification). Without it the run is as
+       before for releases 1.2 to 1.4.
+     - ``clear_race`` with ``+hold +sticky`` on releases 1.4 and 1.5, and
+       its failure on a monitor whose hold ends one step early
+   * - X8
+     - Of the faults planted in the carried-Flast logic, two survive every
+       bench. The match with the table stage's second entry and its drop
+       cannot act, since an enqueue read needs that entry empty, and the
+       order of the own-half and carried-Flast selects does not matter,
+       since both cannot hold in one cycle (row X2's argument). The
+       sign-off's mutant check found a third, ``pending_own`` stuck at 1,
+       which is not equivalent: a carrier whose own write-back is left out
+       writes the carried half alone, and a read of that half must then
+       carry nothing.
+     - low
+     - the two left as they are, equivalent to the design; the third
+       answered by a part of ``partner_streams``
+     - ``partner_streams`` (f ^ 16 again one to four after itself, f five
+       after f ^ 16), which fails on that mutant
+   * - X9
+     - The mends add 100 registers to the rank unit and change its read
+       network, so an ECO on release 1.4's database would copy their cones
+       back to registers, with 31.9 um2 left below the routed ceiling of
+       62.5% for them and for the spares.
+     - medium (area)
+     - Release 1.5 is laid out afresh as release 1.4 was, and the sign-off
+       holds the ports, pins, pin order and outline of release 1.4's
+       layout. The layout before the spares came to 4,593.7 um2 of cells
+       and taps, and 20 clusters leave 11.2 um2 below the ceiling (62.46%).
+     - the floorplan check's utilization and the sign-off's frozen check
+       (r28)

@@ -330,7 +330,7 @@ words. Reserved bits read 0 and writes to them are ignored.
    * - 0x020
      - REVISION
      - RO
-     - 0x0000_0140 (constant)
+     - 0x0000_0150 (constant)
      - fabric
      - [15:8] major release (1), [7:4] minor release (4), [3:0] metal
        revision (0)
@@ -349,8 +349,9 @@ LATE is set by every scrub overrun event (*Batik-PIFO specification*,
 section Scrub overrun) and stays set until a write with bit 0 set clears
 it. Writing 0 changes nothing and a read has no side effect. The event
 repeats in every cycle from the one in which V has moved 2^17 past the
-monitor's reference until V has moved more than 2^16, and at most
-2 x 2^16, past its value in the last such cycle. A clearing write sticks
+monitor's reference, counted without wrapping however far V moves, until
+V has moved more than 2^16, and at most 2 x 2^16, past its value in the
+last such cycle. A clearing write sticks
 only once that has passed, so no clearing write sticks while V stands still
 after an overrun.
 
@@ -526,10 +527,10 @@ Reset during a SCRUB_STATUS access
 
 Flows that share a table word
   Flows f and f ^ 16 share a word of the flow table. The rank unit takes
-  one enqueue a cycle whatever the flows, except that an enqueue waits one
-  cycle when it comes exactly five enqueues after one of the other flow of
-  its word and that flow did not return in between, or when a scrub or
-  WEIGHT write of its word is under way. Nothing else is visible.
+  one enqueue a cycle whatever the flows. An enqueue waits one cycle only
+  when a scrub or WEIGHT write of its word lands as it is read, which can
+  happen only at the second enqueue after a pause or right after a WEIGHT
+  access. Nothing else is visible.
 
 Core access during the core reset sweep
   A core access that arrives during the sweep waits until the sweep ends, then

@@ -17,7 +17,7 @@ operation a cycle gives at 1.1 GHz.
 
 Ports, handshakes and registers are specified in *Batik-PIFO interface*.
 
-This specification describes release 1.4. Release 1.1 is the frozen base.
+This specification describes release 1.5. Release 1.1 is the frozen base.
 Release 1.2 adds a sticky scrub overrun flag (section Scrub overrun) by a
 functional ECO on the routed database of 1.1, and release 1.3 adds a
 revision register and spare cells (sections Revision register and Spare
@@ -27,6 +27,11 @@ request payload at a fabric reset and the rank unit's table hazards
 (sections Core reset alone, Scrub overrun, Fabric reset alone and Forwarding
 and table hazards). It is laid out afresh from its RTL with the outline and
 pins of 1.3, and its spare cells are placed on that layout as in 1.3.
+Release 1.5 keeps the overrun flag's bound however far V moves between pass
+ends, and takes an enqueue read that meets the write-back of its word
+partner without a wait (sections Scrub overrun and Forwarding and table
+hazards). It is laid out afresh in the same way with the outline and pins
+of 1.4.
 Figures that name a run come from release 1.1 unless the run is r20 or
 later.
 
@@ -565,7 +570,7 @@ table stage (k = 2), on its table read (k = 3), on its table read from the
 insert register (k = 4), or in the table itself (k = 5 and more).
 
 The macro returns unknown data for a read of the word being written at the
-same edge, and a word holds two flows (f and f ^ 16). Two rules keep
+same edge, and a word holds two flows (f and f ^ 16). These rules keep
 write-backs off the enqueue reads:
 
 - A Flast is not written back when a later enqueue of its flow is in
@@ -574,25 +579,37 @@ write-backs off the enqueue reads:
   the table holds a flow's last Flast once the last of its enqueues in
   flight has finished. Until then every later enqueue of the flow is behind
   that one and takes its Flast by forwarding too.
-- An enqueue read that meets its own flow's write-back in the write
-  registers goes ahead. The write-back has no later enqueue of its flow in
-  flight, so no Flast of the flow finishes in that cycle, and the insert
-  register still holds the one being written. The enqueue takes it from
-  there, and the write enable of that edge is closed, since the enqueue
-  writes its own.
+- An enqueue read that meets a write from the finish stage in the write
+  registers (its bank and word, either half) goes ahead, and the write
+  enable of that edge is closed. If the write holds the enqueue's own half,
+  the enqueue takes that Flast from the write registers. If it holds the
+  other half, the enqueue's entry carries that Flast (``owe`` and ``owed``
+  in each of the table stage's entries, the operand register and both
+  multiply stages) and writes it with its own write-back, in the same word
+  and bank, whether or not its own half is written.
+- An enqueue of a flow whose Flast an entry in flight carries takes it from
+  that entry, and the entry drops it, since the enqueue writes its own.
+  If the carrier finishes in that cycle, its write of that half is dropped
+  as well.
 
-An enqueue or weight read is otherwise held for a cycle when the write
-registers hold its bank and word. That happens behind a scrub or weight
-write of its word, and behind a write-back of its word partner (the other
-flow of the word) that had no later enqueue of its flow in flight. A stream
-of one flow, of the two flows of a word, or of flows that return after four
-or more others, therefore takes one enqueue a cycle, and a partner that
-follows exactly five enqueues after the other flow of its word, with that
-flow not returning in between, loses one cycle. The partner's write cannot
-be dropped or delayed instead: there is one write port a bank and one word
-address for all banks, an insert-only stream leaves no free write cycle,
-and every further meeting of that kind would need another write register. A
-scrub read covers a whole row, so it is held when they hold any bank of that
+The finish stage's write holds a flow's half when that flow finished and
+was not left out, or when the finishing entry carried it. A Flast that an
+entry carries, or that the write registers hold, has no later enqueue of
+its flow in flight, since that enqueue would have taken it. So no Flast of
+that flow finishes in the cycle of the read, and at most one place holds a
+flow's pending Flast at a time. A carried Flast can pass from entry to
+entry, when the other flow of the word returns every five enqueues, and
+lands with the write-back of the last of them.
+
+An enqueue read therefore never waits for a Flast write, and the rank unit
+takes one enqueue a cycle whatever the flows. It waits a cycle only behind
+a scrub or weight write of its bank and word. A scrub write lands two edges
+after its read, which took a free read cycle, and only when the finish
+stage wrote nothing in the cycle between, so it can meet only the second
+enqueue read after a pause. A weight write ends a weight access, during
+which enqueue reads pause anyway. A weight read waits for any write of its
+word. A scrub read covers
+a whole row, so it is held when the write registers hold any bank of that
 row.
 
 Weights
@@ -601,8 +618,8 @@ Weights
 Enqueue reads pause while a weight access waits. A weight write takes the
 first cycle with no Flast write-back and no scrub write, and writes only the
 winv bits of one flow through the mask. ``weight_done`` rises one edge before
-the table write lands, and an enqueue read of that word in that cycle is held
-by the rule above. The write therefore applies to every enqueue whose table
+the table write lands, and an enqueue read of that word in that cycle waits
+a cycle (section Forwarding and table hazards). The write therefore applies to every enqueue whose table
 read follows it. An enqueue already past its table read keeps the old weight,
 since winv is not forwarded, and its Flast write-back leaves winv alone, so
 it never undoes the new weight. A weight read takes the first cycle in which
@@ -697,16 +714,23 @@ after it. The monitor keeps:
   down by one for every entry that leaves the finish stage, one cycle after
   it leaves. Entries leave in order, so the marked ones are the oldest.
 
-While ``marked`` is not 0, a scrub read of word 127 is not compared, so it
-cannot commit and the pass cannot end. The word is read again at the next
-free read cycle, so the pass end waits for the marked entries, a few cycles
-when nothing stalls. The reference is ``record[2]`` while marked entries
-remain and ``record[1]`` otherwise. An event is raised in every cycle in
-which the 6-bit difference ``V[17:12] - reference`` (mod 64) is 32 or more,
-and LATE is set at the next edge. With R the value of V at the reference pass end, an
-event is raised for every ``V - R >= 2^17``, can be raised from
-``V - R = 2^17 - 4,095`` and is never raised below that. Call such a cycle a
-cycle past the bound.
+- a flag for each record (``passed``), set from the first cycle in which
+  the 6-bit difference ``V[17:12] - record`` (mod 64) is 32 or more until
+  the record is dropped. The flags move with the records at a pass end, and
+  the new ``record[0]`` starts with its flag clear.
+
+While ``marked`` is not 0, or while an entry carries its word partner's
+Flast (section Forwarding and table hazards), a scrub read of word 127 is
+not compared, so it cannot commit and the pass cannot end. The word is read
+again at the next free read cycle, so the pass end waits for the marked
+entries and the carried Flasts, a few cycles when nothing stalls. The
+reference is ``record[2]`` while marked entries remain and ``record[1]``
+otherwise. An event is raised in every cycle in which the reference's flag
+is set or its difference is 32 or more, and LATE is set at the next edge.
+With R the value of V at the reference pass end, and V counted from there
+without wrapping, an event is raised for every ``V - R >= 2^17``, also once
+V has moved 2^18 or more, can be raised from ``V - R = 2^17 - 4,095`` and is
+never raised below that. Call such a cycle a cycle past the bound.
 
 The event is then held. A tag that V has passed by b, with 3 x 2^16 < b <
 2^18, reads as ``d = 2^18 - b`` ahead of V, below 2^16, so as live. It stays
@@ -735,11 +759,22 @@ The reference is never after the last visit of a row whose tag is in use:
   visited no earlier than ``record[2]``. The hold on word 127 keeps every
   marked entry from outliving a second pass end.
 
-The difference cannot wrap past the bound unseen. V moves by less than 2^17
-a cycle, so the difference moves by at most 32 a cycle and cannot pass from
-below 32 to 64 or more between two cycles. A change of reference, at a pass
+The 6-bit difference wraps once V has moved 2^18 past a record, after
+which it reads below 32 again. The flag keeps that record past the bound
+until it is dropped. V moves by less than 2^16 a cycle, so the difference
+moves by at most 16 a cycle and reads 32 or more in at least one cycle
+before it can wrap, which sets the flag. A change of reference, at a pass
 end or when the marks clear, goes to the same or a later record and only
-lowers it.
+lowers the difference.
+
+A carried Flast is a tag computed by the finish stage of another entry
+before the carrier's table read, and it lands with the carrier's
+write-back, possibly after passing through several carriers. Since no pass
+ends while a Flast is carried, the table receives it in the same pass as
+the write-back that it stands for would have, and the argument above holds
+for it. A Flast carried long enough, as in a flow that
+returns every five enqueues for a long stretch, holds the pass end off, so
+the records age and LATE may be set early, which is the safe side.
 
 The monitor cannot tell which rows the current pass has visited, so it
 measures from the start of the previous pass and sees up to two passes plus
@@ -1005,8 +1040,8 @@ Spare cells
 Spare cells let a logic fix found after the base layers are made need new
 metal masks only. They stand in clusters, each around one tie-low cell, and
 are placed on a routed database by ``eco/spares.tcl``: in release 1.3 by the
-ECO on the layout of release 1.2, and in release 1.4 on its own layout with
-no other edit.
+ECO on the layout of release 1.2, and in releases 1.4 and 1.5 on their own
+layouts with no other edit.
 
 Cluster mix
 -----------
@@ -1067,7 +1102,7 @@ A cluster without a flop takes 0.846 um2, and one with a flop 1.385 um2.
   way, so it is in no scan chain.
 - A spare flop's clock pin hangs on the nearest leaf net of its unit's tree
   that holds fewer sinks than the fullest leaf of the layout before the
-  spares (43 in release 1.2, 54 in release 1.4). That is
+  spares (43 in release 1.2, 54 in release 1.4, 45 in release 1.5). That is
   the fabric tree for the register block and the core tree for every other
   unit. Its tied pins are then timed like any other endpoint, and its clock
   pin is the only load of a spare that switches.
@@ -1102,22 +1137,28 @@ within 57 um of Manhattan wire of any logic that a fix would touch.
   centroid of its cells. Coverage comes first: if the count must fall, the
   top-up goes before any cluster that covers cells.
 
-On the routed layout of release 1.4 (run r26) the cover takes 12 clusters
+On the routed layout of release 1.5 (run r28) the cover takes 14 clusters
 and the top-up 6 more (enqueue, arbiter, refill, dequeue, core access and
-crossings), 18 in all, 9 of them with a flop. The worst reach is 38.6 um.
+crossings), 20 in all, 10 of them with a flop. The worst reach is 36.1 um.
+Release 1.4 (run r26) had 12 and 6, 18 in all, with a worst reach of
+38.6 um.
 
 .. list-table::
    :header-rows: 1
 
-   * - Budget (run r26)
-     - Area (um2)
+   * - Budget
+     - Release 1.4, r26 (um2)
+     - Release 1.5, r28 (um2)
    * - headroom to 62.5% of the core over the layout before the spares
-       (4,575.1 of cells and taps, 10,874.1 of macros, 24,802 of core)
-     - 52.0
-   * - 18 clusters and 4 opposite ties
-     - 20.3
+       (10,874.1 of macros, 24,802 of core)
+     - 52.0 (4,575.1 of cells and taps)
+     - 33.6 (4,593.7 of cells and taps)
+   * - clusters and 4 opposite ties
+     - 20.3 (18 clusters)
+     - 22.5 (20 clusters)
    * - left
      - 31.8
+     - 11.2
 
 Using a spare
 -------------
@@ -1630,6 +1671,19 @@ the seven runs that clear LATE fail, and so do ``clear``, ``map``,
 ``clear_race`` and ``e1_edge`` on copies of release 1.4's monitor whose hold
 ends one step early or never ends.
 
+With ``+sticky`` as well, which ``make rel15-bench`` and the sign-off
+configuration of release 1.5 give, ``clear_race`` uses a pulse that does
+not end by the 6-bit difference wrapping, since with the records' flags it
+no longer does. Four extracts of 65,535 take V to 262,140 and raise the
+event after the third. V then stands still for 800 core cycles, so that at
+least three passes end and every record holds 262,140 with its flag clear,
+while the hold keeps the event. Two extracts of 39,936 take V[17:16] two
+steps on and end the event in the cycle of the sixth result, with V less
+than 2^17 - 4,095 past the records. Reads are swept around the third
+result and clearing writes around the sixth, with the checks above. The
+run passes on releases 1.4 and 1.5 alike, and fails on a copy of release
+1.5's monitor whose hold ends one step early.
+
 Release 1.3 adds a directed bench, ``batik_pifo_revision_tb``
 (``eco/tb/batik_pifo_revision_tb.sv``), which drives the patched design by
 its ports and accesses REVISION over AHB-Lite. The run ``revision`` reads
@@ -1704,11 +1758,58 @@ design, so it is not a bench of the sign-off.
 
 ``make rel14-bench`` first runs every run of both benches on the RTL of
 release 1.3, where each must fail, and then on release 1.4's. The fault
-bench is an extra bench of the sign-off configuration of release 1.4.
+bench is an extra bench of the sign-off configurations of releases 1.4 and
+1.5.
 ``near_flows`` answers a survivor of the sign-off's mutant check in the
 write-back compare (``operand_flow[8]`` stuck at 0). It fails on that
 mutant and on 14 other faults planted by hand in the compares, their valid
 terms and the own-write test, and on release 1.3 only on its cycle counts.
+
+Release 1.5 adds two runs to the fault bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=burst_wrap``
+     - 96 idle flows in table words 3 to 98 leave tags at 1, LATE is cleared
+       after 2,000 idle cycles, and flow 4090 at WEIGHT 16383 moves V to
+       131,071 with two packets of 2,000 bytes, rests 20 cycles, and moves
+       it to 372,473 with three more and one of 700 bytes, each packet
+       requested alone. LATE must read 1 after the burst, after 2,000 idle
+       cycles and a clearing write, and after one packet of each idle flow
+       has left, at least one of them ranked from its old tag.
+   * - ``+test=partner_streams``
+     - insert-only streams of 1,000 packets with word partners five
+       enqueues apart: periods of six (f, four others, f ^ 16), periods of
+       ten (five flows, then their partners in order), the same in one
+       bank, the two flows of one word every five enqueues, f returning one
+       to four enqueues after f ^ 16 (also with f ^ 16 coming back five
+       after itself), f ^ 16 returning one to four after itself with f
+       five after it, and eight flows of four words of one bank at random.
+       Each takes one enqueue a cycle, and every rank, also of one more
+       enqueue of each flow after the stream, is as the rank rules give it.
+       A last part meets partners around 24 extracts that hold the finish
+       stage and checks the ranks only.
+
+With ``+partner_wait=0`` the word partners of ``near_flows`` must lose no
+cycle, and the sign-off configuration of release 1.5 and ``make
+rel15-bench`` give it so. ``make rel15-bench`` runs the two new runs on the
+RTL of release 1.4, where ``burst_wrap`` fails on LATE (0 after the clear
+and at the end, with 29 of the 96 packets misread) and
+``partner_streams`` on its cycle counts (1,166, 1,100, 1,100 and 1,199 for
+the periodic streams), and then every run of the fault and reset-skew
+benches on release 1.5's, together with the revision bench
+(``+revision=00000150``) and the overrun bench (``+hold +sticky``).
+
+A unit bench of the monitor, ``pifo_scrub_monitor_tb``
+(``eco/tb/pifo_scrub_monitor_tb.sv``), drives its inputs directly and
+compares every cycle with a model of the rules above: the event for every
+``V - R >= 2^17``, counted without wrapping, none below ``2^17 - 4,095``
+outside the hold, and the hold on word 127. ``make rel15-bench`` runs it on
+release 1.5's monitor and on copies with a fault in the flags or the hold
+on word 127, where it must fail.
 
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
@@ -1736,6 +1837,8 @@ modes, layout, the power grid and IR drop. CI runs on every landing:
   layout, its fault, reset-skew, revision and overrun benches, and its own
   checks below with equivalence of its routed and synthesized netlists to
   the patched RTL (``make rel14-ci``)
+- release 1.5 the same way, with its new fault runs first seen to fail on
+  release 1.4's RTL and the monitor's unit bench (``make rel15-ci``)
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -1785,7 +1888,7 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   slot-7 mutant equivalent (``Property proved``) when its proof ends within
   the time limit, and lists it as a survivor when it does not. In run r17
   it was set aside by the check's own rule, and in r18, in the ECO's run
-  r20 and in release 1.4's run r26 it survived.
+  r20, in release 1.4's run r26 and in release 1.5's run r28 it survived.
 - An inverted clock pin on the read-data clock gate of the core access
   (``u_core_access.u_data_gate``) changes timing only, and no simulation
   without delays can show it. The gated clock then rises at the falling
@@ -1828,6 +1931,22 @@ Each was first seen to fail on a planted fault. Known weaknesses:
 - The reset-skew bench models a late reset at the request register alone.
   The other endpoints that cross within a cycle of a reset were read in the
   RTL, not simulated with a skew (section Fabric reset alone).
+- Of 27 faults planted by hand in release 1.5's carried-Flast logic, the
+  fault bench kills 24 and the monitor's unit bench one more (the hold on
+  word 127 without the carried Flasts). One of the 24, ``pending_own``
+  stuck at 1, survived the sign-off's mutant check in run r28 before
+  ``partner_streams`` met a carrier whose own write-back was left out. Two
+  survive and are equivalent to the design: the match with the table stage's second entry, which holds
+  an entry only in cycles without an enqueue read, and the order of the
+  own-half and carried-Flast selects, which cannot hold in one cycle. Of
+  three faults planted in the records' flags, ``burst_wrap`` and the overrun
+  bench kill two, and the unit bench the third (a flag not moved from
+  ``record[0]`` to ``record[1]``), which the fault bench cannot show because
+  V stands still after its burst and the hold keeps the event.
+- ``burst_wrap`` depends on which rows the scrub reaches during its
+  20-cycle rest. It requires at least one misread, and on release 1.4 it
+  sees 29. ``partner_streams`` times its last part, with the finish stage
+  held by extracts, only as a print.
 - ``core_reset_back_to_back`` fails on release 1.3 only with the fabric
   clock's edges 0.24 to 0.54 ns after a core edge, and the run uses 0.442
   ns. Its points with the reset low for three core edges pass on both
@@ -1854,9 +1973,12 @@ Open items
   and DRC checks pass at those pins.
 - Global routing ends with a few tracks of overflow, in the strip between
   the north band and the level-1 and level-2 columns on release 1.1's layout
-  (6 in run r12, 8 in run r16), and 7 on release 1.4's layout (run r26),
-  whose tightest area is at (81, 42) um. Detailed routing leaves no other
-  marker.
-- An enqueue that comes exactly five enqueues after the other flow of its
-  word, that flow not returning in between, waits one cycle (section
-  Forwarding and table hazards).
+  (6 in run r12, 8 in run r16), 7 on release 1.4's layout (run r26), whose
+  tightest area is at (81, 42) um, and 3 on release 1.5's (run r28), whose
+  tightest area is at (31, 85) um. Detailed routing leaves no other marker.
+- An enqueue read waits one cycle behind a scrub or weight write of its
+  bank and word (section Forwarding and table hazards). No bench times a
+  read behind a scrub write.
+- Release 1.5 leaves 11.2 um2 below the routed ceiling of 62.5% (section
+  Spare cells), so a later release with more logic needs area found
+  elsewhere or fewer top-up clusters.
