@@ -300,6 +300,18 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.37% routed with spares
      - `r27_release_signoff.rst`_
+   * - r28
+     - 34d0eb3 (layout, configuration), 76c3893 (fault bench)
+     - release 1.5 laid out afresh, spares placed, final stage and hand-off;
+       whole sign-off (record missing, one new mutant survivor), then with
+       --record, SIGNOFF PASS
+     - +14.2 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 3
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.46% routed with spares (4,616.1 um2)
+     - `r28_release_1_5.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -324,3 +336,4 @@ stands beside this table.
 .. _r25_release_1_4_first_layout.rst: r25_release_1_4_first_layout.rst
 .. _r26_release_1_4.rst: r26_release_1_4.rst
 .. _r27_release_signoff.rst: r27_release_signoff.rst
+.. _r28_release_1_5.rst: r28_release_1_5.rst

@@ -63,3 +63,19 @@ batik_pifo_rel14,setup_slack_ns,0.031714
 batik_pifo_rel14,synth_cells,25044
 batik_pifo_rel14,timed_endpoints,25239
 batik_pifo_rel14,wire_length_um,344957
+batik_pifo_rel15,bench_cycles,25731
+batik_pifo_rel15,bench_extract_latency_cycles,4
+batik_pifo_rel15,bench_ops_per_kcycle,1000
+batik_pifo_rel15,cell_area_um2,4437.26
+batik_pifo_rel15,core_area_um2,30407.9
+batik_pifo_rel15,die_area_um2,31181.8
+batik_pifo_rel15,excepted_endpoints,256
+batik_pifo_rel15,exceptions,18
+batik_pifo_rel15,hold_slack_ns,0.012399
+batik_pifo_rel15,max_delays_ns,0.9
+batik_pifo_rel15,period_ns,0.909
+batik_pifo_rel15,power_mw,232.111
+batik_pifo_rel15,setup_slack_ns,0.014246
+batik_pifo_rel15,synth_cells,25051
+batik_pifo_rel15,timed_endpoints,25639
+batik_pifo_rel15,wire_length_um,323221
