@@ -567,7 +567,7 @@ The write enables alone pass one gate, which an enqueue read can close
 A flow that returns after k other enqueues, with no stall, meets its own
 write-back in multiply stage 1 (k = 0), the operand register (k = 1), the
 table stage (k = 2), on its table read (k = 3), on its table read from the
-insert register (k = 4), or in the table itself (k = 5 and more).
+write registers (k = 4), or in the table itself (k = 5 and more).
 
 The macro returns unknown data for a read of the word being written at the
 same edge, and a word holds two flows (f and f ^ 16). These rules keep
@@ -604,13 +604,12 @@ lands with the write-back of the last of them.
 An enqueue read therefore never waits for a Flast write, and the rank unit
 takes one enqueue a cycle whatever the flows. It waits a cycle only behind
 a scrub or weight write of its bank and word. A scrub write lands two edges
-after its read, which took a free read cycle, and only when the finish
-stage wrote nothing in the cycle between, so it can meet only the second
-enqueue read after a pause. A weight write ends a weight access, during
-which enqueue reads pause anyway. A weight read waits for any write of its
-word. A scrub read covers
-a whole row, so it is held when the write registers hold any bank of that
-row.
+after its read, which took a free read cycle, and only when nothing
+finished in the cycle between, so it can meet only the second enqueue read
+after a pause. A weight write ends a weight access, during which enqueue
+reads pause anyway. A weight read waits for any write of its word. A scrub
+read covers a whole row, so it is held when the write registers hold any
+bank of that row.
 
 Weights
 -------
@@ -619,8 +618,8 @@ Enqueue reads pause while a weight access waits. A weight write takes the
 first cycle with no Flast write-back and no scrub write, and writes only the
 winv bits of one flow through the mask. ``weight_done`` rises one edge before
 the table write lands, and an enqueue read of that word in that cycle waits
-a cycle (section Forwarding and table hazards). The write therefore applies to every enqueue whose table
-read follows it. An enqueue already past its table read keeps the old weight,
+a cycle (section Forwarding and table hazards). The write therefore applies
+to every enqueue whose table read follows it. An enqueue already past its table read keeps the old weight,
 since winv is not forwarded, and its Flast write-back leaves winv alone, so
 it never undoes the new weight. A weight read takes the first cycle in which
 its word is not being written.
@@ -713,7 +712,6 @@ after it. The monitor keeps:
   stages 1 and 2, at most five. The count loads at each pass end and steps
   down by one for every entry that leaves the finish stage, one cycle after
   it leaves. Entries leave in order, so the marked ones are the oldest.
-
 - a flag for each record (``passed``), set from the first cycle in which
   the 6-bit difference ``V[17:12] - record`` (mod 64) is 32 or more until
   the record is dropped. The flags move with the records at a pass end, and
@@ -772,7 +770,7 @@ before the carrier's table read, and it lands with the carrier's
 write-back, possibly after passing through several carriers. Since no pass
 ends while a Flast is carried, the table receives it in the same pass as
 the write-back that it stands for would have, and the argument above holds
-for it. A Flast carried long enough, as in a flow that
+for it. A Flast carried long enough, as when the other flow of its word
 returns every five enqueues for a long stretch, holds the pass end off, so
 the records age and LATE may be set early, which is the safe side.
 
