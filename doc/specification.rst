@@ -1931,10 +1931,10 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   RTL, not simulated with a skew (section Fabric reset alone).
 - Of 27 faults planted by hand in release 1.5's carried-Flast logic, the
   fault bench kills 24 and the monitor's unit bench one more (the hold on
-  word 127 without the carried Flasts). One of the 24, ``pending_own``
-  stuck at 1, survived the sign-off's mutant check in run r28 before
-  ``partner_streams`` met a carrier whose own write-back was left out. Two
-  survive and are equivalent to the design: the match with the table stage's second entry, which holds
+  word 127 without the carried Flasts). One of the 24 is the sign-off's
+  own draw of ``pending_own`` stuck at 1, which only the part of
+  ``partner_streams`` with a carrier whose own write-back is left out
+  kills. Two survive and are equivalent to the design: the match with the table stage's second entry, which holds
   an entry only in cycles without an enqueue read, and the order of the
   own-half and carried-Flast selects, which cannot hold in one cycle. Of
   three faults planted in the records' flags, ``burst_wrap`` and the overrun
