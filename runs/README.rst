@@ -312,6 +312,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.46% routed with spares (4,616.1 um2)
      - `r28_release_1_5.rst`_
+   * - r29
+     - 4505921 (release 1.5)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       for releases 1.1, 1.2, 1.3, 1.4 and 1.5
+     - +14.2 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 3
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.46% routed with spares
+     - `r29_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -337,3 +348,4 @@ stands beside this table.
 .. _r26_release_1_4.rst: r26_release_1_4.rst
 .. _r27_release_signoff.rst: r27_release_signoff.rst
 .. _r28_release_1_5.rst: r28_release_1_5.rst
+.. _r29_release_signoff.rst: r29_release_signoff.rst
