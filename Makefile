@@ -84,6 +84,7 @@ include eco/eco.mk
 include eco/release_1_3.mk
 include eco/release_1_4.mk
 include eco/release_1_5.mk
+include eco/release_1_6.mk
 
 # ROUTED LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros,
@@ -129,8 +130,8 @@ view-corners:
 # SIGN-OFF
 # Every stage from a clean checkout to the hand-off views, the whole sign-off
 # run in both modes, and our own scripts for what it does not measure, for
-# the frozen release 1.1, then for release 1.2's ECO, release 1.3's,
-# release 1.4 and release 1.5.
+# the frozen release 1.1, then for release 1.2's ECO, release 1.3's and
+# releases 1.4, 1.5 and 1.6.
 .PHONY: signoff
 
 signoff: handoff
@@ -141,6 +142,7 @@ signoff: handoff
 	$(MAKE) --no-print-directory eco13-signoff
 	$(MAKE) --no-print-directory rel14-signoff
 	$(MAKE) --no-print-directory rel15-signoff
+	$(MAKE) --no-print-directory rel16-signoff
 
 # CRITICAL LOOPS
 # The worst setup slack of each critical loop, read from the last whole
@@ -162,8 +164,8 @@ loop-slack:
 # check, the hand-off cell report and the timing views' corner order. Then
 # release 1.2's ECO on that layout through detailed routing, its bench, and
 # its own checks with equivalence to the patched RTL, and release 1.3's the
-# same way on the layout of release 1.2. Last, releases 1.4 and 1.5, each
+# same way on the layout of release 1.2. Last, releases 1.4 to 1.6, each
 # laid out afresh from its RTL, with its spares, benches and own checks.
-ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci eco13-ci rel14-ci rel15-ci
+ci: model-test bench scrub-bench gated-reads place early check-floorplan route-checks check-floorplan-routed equiv scan-sim xcheck handoff-report view-corners eco-ci eco13-ci rel14-ci rel15-ci rel16-ci
 
 FORCE:

@@ -96,7 +96,7 @@ rel15-route-stage:
 	cd $(FLOW_RESULTS) && $(BACK_MAKE) 5_route.odb.def > /dev/null && mv 5_route.odb.def 5_route.def
 
 # FINAL STAGE, HAND-OFF AND VIEWS
-# Release 1.5's hand-off is the one that views/ holds.
+# Release 1.5's hand-off. The views/ folder holds release 1.6's.
 REL15_HANDOFF = $(abspath $(REL15_DIR)/handoff)
 
 rel15-final: $(REL15_RESULTS)/6_final.figures

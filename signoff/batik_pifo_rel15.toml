@@ -46,19 +46,3 @@ files = ["tb/models/ICGx1_ASAP7_75t_R.sv", "tb/cells/ICGx5_ASAP7_75t_R.sv", "tb/
          "tb/models/fakeregfile_64x64.sv", "tb/models/fakeregfile_128x64.sv", "eco/tb/batik_pifo_revision_tb.sv"]
 plusargs = ["+test=revision +revision=00000150", "+test=write +revision=00000150", "+test=core_reset +revision=00000150",
             "+test=first_access +revision=00000150", "+test=hold_window +revision=00000150", "+test=unmapped +revision=00000150"]
-
-# HAND-OFF VIEWS
-# Release 1.5's hand-off is the one committed. The abstract, timing views
-# and pin tables equal the ones that make rel15-handoff has just built, and
-# make rel15-views refreshes the committed copies.
-[[rebuilt]]
-committed = "views/*.lef"
-built = "build/rel15/handoff/*.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/rel15/handoff/*.lib"
-
-[[rebuilt]]
-committed = "views/*.rst"
-built = "build/rel15/handoff/*.rst"

@@ -33,6 +33,11 @@ module pifo_scrub_monitor_tb;
   logic        m1_valid = 1'b0;
   logic        m2_valid = 1'b0;
   logic        debt_pending = 1'b0;
+`ifdef MONITOR_MARKS_ONLY
+  localparam bit DEBT_HOLDS = 1'b0;                // only the marked entries hold word 127
+`else
+  localparam bit DEBT_HOLDS = 1'b1;
+`endif
   wire         hold_last_word;
   wire         overrun;
 
@@ -47,7 +52,9 @@ module pifo_scrub_monitor_tb;
     .operand_valid  (operand_valid),
     .m1_valid       (m1_valid),
     .m2_valid       (m2_valid),
+`ifndef MONITOR_MARKS_ONLY
     .debt_pending   (debt_pending),
+`endif
     .hold_last_word (hold_last_word),
     .overrun        (overrun)
   );
@@ -168,7 +175,7 @@ module pifo_scrub_monitor_tb;
       if (overrun !== 1'b1) fail("overrun low in a directed stretch");
     end
 
-    word_expected = (marked_count != 0 || debt_now) && read_row == 7'd127;
+    word_expected = (marked_count != 0 || (debt_now && DEBT_HOLDS)) && read_row == 7'd127;
     word_checks++;
     if (word_expected) word_high++;
     if (debt_now && marked_count == 0 && read_row == 7'd127) debt_alone++;

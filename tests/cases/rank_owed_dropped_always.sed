@@ -1,0 +1,1 @@
+s#: owed_live ? m2_owed : vtime;#: vtime;#

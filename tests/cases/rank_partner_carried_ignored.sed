@@ -1,0 +1,1 @@
+s#& ~partner_in_flight & ~partner_carried;#\& ~partner_in_flight;#

@@ -1,0 +1,1 @@
+s#assign partner_in_flight = |(same_place & ~same_flow);#assign partner_in_flight = |same_flow;#

@@ -1,0 +1,1 @@
+s#(finish_write | scrub_commit)#finish_write#
