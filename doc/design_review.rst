@@ -917,3 +917,128 @@ pass, together with every run of release 1.4's fault and reset-skew benches.
        and taps, and 20 clusters leave 11.2 um2 below the ceiling (62.46%).
      - the floorplan check's utilization and the sign-off's frozen check
        (r28)
+
+
+Release 1.6
+===========
+
+Release 1.6 mends two faults of the rank unit that release 1.5 leaves, one
+of them brought in by release 1.5's carried Flasts, and is laid out afresh
+from its RTL (*Batik-PIFO specification*, sections Forwarding and table
+hazards, Scrub and Scrub overrun). Rows Y1 and Y2 are those faults, each
+with its failing case. Rows Y3 to Y7 are the points where the mends, the
+benches or the layout take a form that needs its reason.
+
+``make rel16-bench`` runs each new fault run on the RTL of release 1.5,
+where it must fail, and on release 1.6's, where it must pass, together with
+every earlier run of the fault and reset-skew benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Y1
+     - At the reset values, 96 idle flows in table words 3 to 98 leave tags
+       near 1 and LATE is cleared. Flows 3,522 and 3,538, which share word
+       110, then alternate, one packet of 450 bytes every five cycles, each
+       requested ten cycles after it was taken. Every read meets the
+       write-back of the entry read five cycles before it, so some entry
+       carries a Flast in every cycle without a table read, and word 127 is
+       never compared. No pass ends during the 1,024 packets while V moves
+       230,400, rows 0 to 126 are not visited, and 95 of the 96 idle flows'
+       next packets are ranked from their old tags, with LATE set. A single
+       meeting followed by 3,538 alone carries 3,522's Flast through every
+       entry of the stream until it lies 230,000 behind V, and 96 of 97
+       packets are misread.
+     - high
+     - No pass end waits for a carried Flast. A carrier writes a carried
+       Flast as it is while it reads as live and writes V otherwise, which
+       ranks the flow's next packet the same. A carried Flast is then never
+       older than its carrier's own tag, and lands live or at V, as a
+       write-back does.
+     - ``partner_hold`` fails on release 1.5 (LATE 1 after each stream, 95
+       of 96 and 96 of 97 misread) and passes on 1.6; the monitor's unit
+       bench with the hold for marked entries alone
+   * - Y2
+     - At the reset values, flow 4090 at WEIGHT 16383 moves V to 105,532,
+       so every scrub read writes its row. Bursts of four enqueues of
+       unused flows after pauses of 5 to 7 cycles, each opening with the
+       two flows of the word that the scrub writes as the burst is read,
+       lose one cycle each: 302 cycles in 400 bursts. An enqueue read waits
+       behind a scrub write of its bank and word, since the macro returns
+       unknown data for a read of the word written at that edge.
+     - high (missed target)
+     - The read goes ahead and closes the write of its bank alone, so the
+       scrub's other banks are written. The enqueue takes its own half's
+       scrub value from the write registers, and its entry carries the
+       other half's as it carries a write-back's.
+     - ``scrub_bursts`` fails on release 1.5 (302 cycles lost) and takes
+       every burst in four cycles on 1.6 with every rank V + inc
+   * - Y3
+     - A scrub write can hold the half of a flow with an enqueue in flight,
+       whose write-back or forwarding is newer than the scrub's V, and a
+       half whose Flast an entry already carries. Carrying the scrub value
+       then would land V over the newer tag, and taking it as the own half
+       would pass over a Flast finishing in that cycle or carried by an
+       entry. The selects of release 1.5 could leave these cases out,
+       since a write-back's halves have no enqueue of their flow in flight.
+     - high
+     - The other half is carried only with no enqueue of its flow in the
+       table stage, the operand register or a multiply stage and no entry
+       of the enqueue's own flow carrying it. An enqueue whose own flow is
+       in multiply stage 2 leaves the scrub value, and a carried Flast
+       comes before a scrub value. Each stage's bank and word compare with
+       the enqueue's serves the carried-Flast match as well.
+     - the patterns of ``scrub_bursts`` (f finishing, f ^ 16 in the table
+       stage or a multiply stage, f carrying f ^ 16's Flast and f ^ 16
+       carrying f's, each on a scrub write of their word), which kill 15 of
+       16 faults planted by hand in the new logic; the 16th, a carried Flast
+       written without the live test, fails ``partner_hold``
+   * - Y4
+     - The carried-Flast test and the bank's close add logic to a layout
+       with 11.2 um2 left below the routed ceiling.
+     - medium (area)
+     - The match with the table stage's second entry is dropped, since an
+       enqueue reads only while that entry is empty (row X8), which pays
+       for the new logic: synthesis gives 14,084.0 um2 against 14,083.0
+       for release 1.5.
+     - equivalence of the layout's netlist to the patched RTL; the fault
+       runs
+   * - Y5
+     - The monitor's input for carried Flasts is gone, so its unit bench
+       can no longer hold word 127 for them.
+     - low
+     - The unit bench takes ``+define+MONITOR_MARKS_ONLY``, under which
+       its model holds word 127 for the marked entries alone and counts
+       the cycles in which only the old input would have held it. Release
+       1.5's runs leave it undefined.
+     - the unit bench on release 1.6's monitor, which must fail on copies
+       whose flags do not move or that hold word 127 whatever the marks
+   * - Y6
+     - ``scrub_bursts`` finds the row that the scrub writes from the cycle
+       count since the core reset, by a lag of 139 cycles that matches the
+       scrub pointer of releases 1.5 and 1.6. A release that changes the
+       scrub's timing would leave the bursts off the scrub writes, and the
+       run would then pass without meeting the hazard.
+     - low
+     - the run's count of bursts taken in four cycles is printed, and its
+       aim is to be checked against the scrub pointer when that timing
+       changes
+     - ``scrub_bursts`` on release 1.5, where 302 of 400 bursts meet a
+       scrub write
+   * - Y7
+     - The mends change the rank unit's read and write paths, so an ECO on
+       release 1.5's database would copy their cones back to registers
+       with 11.2 um2 left for them and for the spares.
+     - medium (area)
+     - Release 1.6 is laid out afresh as release 1.5 was, and the sign-off
+       holds the ports, pins, pin order and outline of release 1.5's
+       layout. The layout before the spares came to 4,598.0 um2 of cells
+       and taps, and 18 clusters leave 8.9 um2 below the ceiling (62.46%).
+     - the floorplan check's utilization and the sign-off's frozen check
+       (r30)

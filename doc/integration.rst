@@ -14,15 +14,15 @@ block.
 Views
 =====
 
-The views of release 1.5 come from its own layout: its RTL synthesized and
+The views of release 1.6 come from its own layout: its RTL synthesized and
 laid out afresh by the flow of release 1.1, with the spare cells then placed
-on the routed database. ``make rel15-handoff`` runs that flow, the spare
+on the routed database. ``make rel16-handoff`` runs that flow, the spare
 step and the final stage, and writes the views into
-``build/rel15/handoff/``. ``make rel14-handoff``, ``make eco13-handoff``,
-``make eco-handoff`` and ``make handoff`` still write release 1.4's, 1.3's,
-1.2's and 1.1's. Release 1.5 keeps the outline, the pins and the abstract
-of release 1.4, which the sign-off holds against release 1.4's layout, and
-its timing views are new (run r28).
+``build/rel16/handoff/``. ``make rel15-handoff``, ``make rel14-handoff``,
+``make eco13-handoff``, ``make eco-handoff`` and ``make handoff`` still
+write release 1.5's, 1.4's, 1.3's, 1.2's and 1.1's. Release 1.6 keeps the
+outline, the pins and the abstract of release 1.5, which the sign-off holds
+against release 1.5's layout, and its timing views are new (run r30).
 
 .. list-table::
    :header-rows: 1
@@ -69,19 +69,19 @@ its timing views are new (run r28).
      - every placed instance with its cell, threshold and approval
 
 The cell report reads the routed netlist and the DEF, since taps, fill and
-decaps are placed but not in the netlist. On the layout of release 1.5
-(r28) it covers 80,614 standard cells (31,978 in the netlist, 48,636 placed
-only) and the 44 macros. None is off the approved list, and SLVT is 17.2% of
-the netlist's cells and 11.5% of all placed standard cells.
+decaps are placed but not in the netlist. On the layout of release 1.6
+(r30) it covers 80,296 standard cells (31,865 in the netlist, 48,431 placed
+only) and the 44 macros. None is off the approved list, and SLVT is 18.7% of
+the netlist's cells and 12.4% of all placed standard cells.
 
 The abstract, the three timing views and the pin tables are also committed
 in ``views/``. Each begins with a comment line that names the step that
-wrote it, and ``make rel15-views`` copies them from
-``build/rel15/handoff/``. The sign-off command's rebuilt check holds every
+wrote it, and ``make rel16-views`` copies them from
+``build/rel16/handoff/``. The sign-off command's rebuilt check holds every
 committed copy to the one just built (the abstract and the tables exactly,
-Liberty within 1% or 0.5 ps), so a whole run of release 1.5's configuration
+Liberty within 1% or 0.5 ps), so a whole run of release 1.6's configuration
 fails when they part. The copies now in ``views/`` come from the layout of
-release 1.5 (r28), on the 534 rows, pins and register-file clock gates of
+release 1.6 (r30), on the 534 rows, pins and register-file clock gates of
 release 1.1.
 
 Each timing view is written in a session of its own with one corner's
@@ -90,8 +90,8 @@ written with several corners loaded takes the slow corner's clock-to-output
 at the fast corner, which hides hold misses at the chip's top.
 ``make view-corners`` fails on such a view: every clock-to-output arc must be
 faster at FF than at TT, and at TT than at SS. On the committed views of
-release 1.5 it passes for the 84 output pins with clock arcs, whose least
-clock-to-output at FF is 0.51 to 0.57 of that at SS (run r28).
+release 1.6 it passes for the 84 output pins with clock arcs, whose least
+clock-to-output at FF is 0.51 to 0.56 of that at SS (run r30).
 
 
 Outline, pins and layers
@@ -316,10 +316,11 @@ Registers) and 29 flops. The 27 on ``core_clk`` are spread over the 16 core
 chains, the shorter chains taking one more, and each joins its chain at the
 link nearest to it. The 2 on ``fabric_clk`` join the fabric chain. Release
 1.3 adds no register to the chains. Release 1.4 adds five registers on
-``core_clk`` and is stitched afresh by location, and release 1.5 adds 100
-more (the carried Flasts and the records' flags), with the lengths below.
-Its 10 spare flops stand off the chains with SI and SE tied low (section
-Spare cells), and ``make rel15-checks`` traces them as such.
+``core_clk`` and is stitched afresh by location, release 1.5 adds 100
+more (the carried Flasts and the records' flags), and release 1.6 removes
+three (the write's half flags), with the lengths below. Its 9 spare flops
+stand off the chains with SI and SE tied low (section Spare cells), and
+``make rel16-checks`` traces them as such.
 
 .. list-table::
    :header-rows: 1
@@ -327,6 +328,7 @@ Spare cells), and ``make rel15-checks`` traces them as such.
    * - Chains
      - Clock
      - Ports
+     - Flops, release 1.6 (r30)
      - Flops, release 1.5 (r28)
      - Flops, release 1.4 (r26)
      - Flops, releases 1.2 and 1.3 (r20, r22)
@@ -334,6 +336,7 @@ Spare cells), and ``make rel15-checks`` traces them as such.
    * - 0 to 15
      - ``core_clk``
      - ``scan_in[15:0]`` to ``scan_out[15:0]``
+     - 256 in two chains, 257 in the other 14
      - 257 in 15 chains, 258 in the other
      - 250 in three chains, 251 in the other 13
      - 250 in eight chains, 251 in the other eight
@@ -341,6 +344,7 @@ Spare cells), and ``make rel15-checks`` traces them as such.
    * - 16
      - ``fabric_clk``
      - ``scan_in[16]`` to ``scan_out[16]``
+     - 89
      - 89
      - 89
      - 89
@@ -372,9 +376,9 @@ the reset hold.
 Spare cells
 ===========
 
-Release 1.5 holds 20 clusters of spare cells for metal-only changes
+Release 1.6 holds 18 clusters of spare cells for metal-only changes
 (*Batik-PIFO specification*, section Spare cells). Every placed logic cell
-lies within 36.1 um of a cluster's tie cell (run r28). Every input of a spare
+lies within 37.0 um of a cluster's tie cell (run r30). Every input of a spare
 is tied to its cluster's TIELOx1, every output is open, and the spare flops
 are clocked from the nearest leaf of their unit's clock tree and stand off
 the scan chains.
@@ -385,61 +389,60 @@ the scan chains.
    * - Cell (LVT)
      - Count
    * - NAND2x1, NOR2x1, INVx1
-     - 40 each
+     - 36 each
    * - AOI22x1, OAI22x1, BUFx2, TIELOx1
-     - 20 each
+     - 18 each
    * - SDFHx1, XOR2x1
-     - 10 each
+     - 9 each
    * - TIEHIx1 (opposite revision ties)
      - 4
 
-.. list-table:: Clusters, by the place of their tie cell (um, run r28)
+.. list-table:: Clusters, by the place of their tie cell (um, run r30)
    :header-rows: 1
 
    * - Unit
      - Clusters
      - Places
    * - enqueue port
-     - 14
-     - (7.5, 62.1)
+     - 12
+     - (6.7, 61.2)
    * - operation arbiter and root
-     - 15
-     - (109.6, 60.8)
-   * - level 1
-     - 0, 3, 12
-     - (87.6, 38.6), (88.4, 14.0), (116.5, 14.0)
-   * - level 2
      - 13
-     - (48.8, 3.8)
+     - (106.4, 60.9)
+   * - level 1
+     - 0, 4
+     - (87.7, 38.5), (87.7, 12.0)
+   * - level 2
+     - 1, 10, 11
+     - (39.4, 44.7), (21.8, 31.7), (49.4, 3.6)
    * - level 3
-     - 2, 5, 11
-     - (140.2, 50.2), (196.6, 33.2), (157.5, 78.0)
+     - 2, 5
+     - (145.7, 54.7), (196.6, 37.7)
    * - refill select
-     - 16
-     - (93.7, 30.8)
+     - 14
+     - (93.1, 34.4)
    * - dequeue port
-     - 17
-     - (97.8, 52.4)
+     - 15
+     - (97.1, 50.9)
    * - rank unit
-     - 4, 6, 8, 9, 10
-     - (92.0, 98.0), (10.9, 93.2), (66.5, 122.8), (41.1, 125.8),
-       (112.4, 105.3)
+     - 3, 6, 8, 9
+     - (37.0, 73.8), (91.5, 101.4), (37.9, 117.9), (112.5, 114.9)
    * - core access
-     - 18
-     - (33.1, 60.2)
+     - 16
+     - (35.6, 60.3)
    * - register block
-     - 1, 7
-     - (41.1, 45.9), (18.2, 22.9)
+     - 7
+     - (27.0, 31.5)
    * - crossings
-     - 19
-     - (25.9, 42.4)
+     - 17
+     - (26.2, 36.3)
 
 The clusters with an even number hold the flop and the XOR2. A spare is named
 ``spare_<unit>_<n>_<role>``, so a change finds it by query in the routed
 database of the hand-off.
 
-REVISION (0x020) reads 0x0000_0150 in release 1.5: major release 1, minor
-release 5, metal revision 0. Software tells the releases apart by reading it,
+REVISION (0x020) reads 0x0000_0160 in release 1.6: major release 1, minor
+release 6, metal revision 0. Software tells the releases apart by reading it,
 since 0x020 answers ERROR up to release 1.2. Major and minor change only
 with a release on every layer. The metal revision comes from four tie cells
 (``u_regs.u_revision.g_bit[i].g_tie.u_cell``, near (41, 26 to 45) um), each with
@@ -477,11 +480,14 @@ that. The chip's grid must keep its drop up to the block's M9 pins within
    * - Figure
      - Value
      - Run
+   * - Power, release 1.6
+     - 232.3 mW
+     - r30
+   * - Drop inside the block, fed at every M9 strap, release 1.6
+     - 6.1 mV on the worst rail (0.88%)
+     - r30
    * - Power, release 1.5
      - 232.1 mW
-     - r28
-   * - Drop inside the block, fed at every M9 strap, release 1.5
-     - 6.4 mV on the worst rail (0.92%)
      - r28
    * - Power, release 1.3
      - 231.9 mW, of which the spare flops' clock pins draw 0.013 mW

@@ -216,8 +216,9 @@ consecutive cycles and drops only after the rank unit has stalled. It is low:
   it low
 - when the skid buffer is full, because a request waits on the admission
   window, the arbiter gave the extract its turn, the tree holds 4,680
-  entries, a WEIGHT access holds the flow table, or table reads were held
-  (section Where requests meet, Flows that share a table word)
+  entries, a WEIGHT access holds the flow table, or a table read was held
+  behind a WEIGHT write (section Where requests meet, Flows that share a
+  table word)
 
 Every accepted enqueue is inserted into the tree exactly once unless a core
 reset intervenes. An admitted enqueue that meets no stall reaches the root 7
@@ -330,9 +331,9 @@ words. Reserved bits read 0 and writes to them are ignored.
    * - 0x020
      - REVISION
      - RO
-     - 0x0000_0150 (constant)
+     - 0x0000_0160 (constant)
      - fabric
-     - [15:8] major release (1), [7:4] minor release (4), [3:0] metal
+     - [15:8] major release (1), [7:4] minor release (6), [3:0] metal
        revision (0)
 
 ID and REVISION are constants. A core reset leaves STATUS and FLOW_SELECT
@@ -527,10 +528,9 @@ Reset during a SCRUB_STATUS access
 
 Flows that share a table word
   Flows f and f ^ 16 share a word of the flow table. The rank unit takes
-  one enqueue a cycle whatever the flows. An enqueue waits one cycle only
-  when a scrub or WEIGHT write of its word lands as it is read, which can
-  happen only at the second enqueue after a pause or right after a WEIGHT
-  access. Nothing else is visible.
+  one enqueue a cycle whatever the flows and the flow table's scrub. An
+  enqueue waits one cycle only when a WEIGHT write of its word lands as it
+  is read, right after a WEIGHT access. Nothing else is visible.
 
 Core access during the core reset sweep
   A core access that arrives during the sweep waits until the sweep ends, then

@@ -17,7 +17,7 @@ operation a cycle gives at 1.1 GHz.
 
 Ports, handshakes and registers are specified in *Batik-PIFO interface*.
 
-This specification describes release 1.5. Release 1.1 is the frozen base.
+This specification describes release 1.6. Release 1.1 is the frozen base.
 Release 1.2 adds a sticky scrub overrun flag (section Scrub overrun) by a
 functional ECO on the routed database of 1.1, and release 1.3 adds a
 revision register and spare cells (sections Revision register and Spare
@@ -31,7 +31,10 @@ Release 1.5 keeps the overrun flag's bound however far V moves between pass
 ends, and takes an enqueue read that meets the write-back of its word
 partner without a wait (sections Scrub overrun and Forwarding and table
 hazards). It is laid out afresh in the same way with the outline and pins
-of 1.4.
+of 1.4. Release 1.6 takes an enqueue read behind a scrub write of its word
+without a wait, and no pass end waits for a carried Flast (sections
+Forwarding and table hazards and Scrub overrun). It is laid out afresh with
+the outline and pins of 1.5.
 Figures that name a run come from release 1.1 unless the run is r20 or
 later.
 
@@ -571,7 +574,7 @@ write registers (k = 4), or in the table itself (k = 5 and more).
 
 The macro returns unknown data for a read of the word being written at the
 same edge, and a word holds two flows (f and f ^ 16). These rules keep
-write-backs off the enqueue reads:
+write-backs and scrub writes off the enqueue reads:
 
 - A Flast is not written back when a later enqueue of its flow is in
   multiply stage 1, the operand register or the table stage, or is being
@@ -579,37 +582,47 @@ write-backs off the enqueue reads:
   the table holds a flow's last Flast once the last of its enqueues in
   flight has finished. Until then every later enqueue of the flow is behind
   that one and takes its Flast by forwarding too.
-- An enqueue read that meets a write from the finish stage in the write
-  registers (its bank and word, either half) goes ahead, and the write
-  enable of that edge is closed. If the write holds the enqueue's own half,
-  the enqueue takes that Flast from the write registers. If it holds the
-  other half, the enqueue's entry carries that Flast (``owe`` and ``owed``
-  in each of the table stage's entries, the operand register and both
-  multiply stages) and writes it with its own write-back, in the same word
-  and bank, whether or not its own half is written.
+- An enqueue read that meets a write-back or a scrub write of its bank and
+  word in the write registers goes ahead, and the write enable of that bank
+  is closed for that edge. A scrub write still writes its other banks. If
+  the write holds the enqueue's own half, the enqueue takes that value from
+  the write registers. If it holds the other half, the enqueue's entry
+  carries it (``owe`` and ``owed`` in each of the table stage's entries,
+  the operand register and both multiply stages) and writes it with its own
+  write-back, in the same word and bank, whether or not its own half is
+  written.
 - An enqueue of a flow whose Flast an entry in flight carries takes it from
-  that entry, and the entry drops it, since the enqueue writes its own.
-  If the carrier finishes in that cycle, its write of that half is dropped
-  as well.
+  that entry, ahead of a scrub value in the write registers, and the entry
+  drops it, since the enqueue writes its own. If the carrier finishes in
+  that cycle, its write of that half is dropped as well.
+- A scrub write can hold the half of a flow that has an enqueue in flight,
+  whose write-back or forwarding is newer. An enqueue whose own flow is in
+  multiply stage 2 therefore leaves the scrubbed half and takes its Flast
+  from the finish stage or the macro. Enqueues of its flow in the earlier
+  stages forward their Flast to it when they finish. The other half's
+  scrub value is carried only when no enqueue of that flow is in flight
+  and no entry already carries its Flast.
+- A carrier writes a carried Flast as it is while it reads as live, and
+  writes V in its place otherwise. A tag that is not live gives F = V + inc
+  either way, so the flow's next rank is the same, and the tag lands live
+  or at V however long it was carried.
 
 The finish stage's write holds a flow's half when that flow finished and
 was not left out, or when the finishing entry carried it. A Flast that an
-entry carries, or that the write registers hold, has no later enqueue of
-its flow in flight, since that enqueue would have taken it. So no Flast of
-that flow finishes in the cycle of the read, and at most one place holds a
-flow's pending Flast at a time. A carried Flast can pass from entry to
-entry, when the other flow of the word returns every five enqueues, and
-lands with the write-back of the last of them.
+entry carries, or that a write-back holds, has no later enqueue of its flow
+in flight, since that enqueue would have taken it, and a scrub value is
+carried only under the same condition. So no Flast of that flow finishes in
+the cycle of the read, and at most one place holds a flow's pending Flast
+at a time. A carried Flast can pass from entry to entry, when the other
+flow of the word returns every five enqueues, and lands with the write-back
+of the last of them.
 
-An enqueue read therefore never waits for a Flast write, and the rank unit
-takes one enqueue a cycle whatever the flows. It waits a cycle only behind
-a scrub or weight write of its bank and word. A scrub write lands two edges
-after its read, which took a free read cycle, and only when nothing
-finished in the cycle between, so it can meet only the second enqueue read
-after a pause. A weight write ends a weight access, during which enqueue
-reads pause anyway. A weight read waits for any write of its word. A scrub
-read covers a whole row, so it is held when the write registers hold any
-bank of that row.
+An enqueue read therefore never waits for a Flast or scrub write, and the
+rank unit takes one enqueue a cycle whatever the flows and the scrub. It
+waits a cycle only behind a weight write of its bank and word, which ends
+a weight access, during which enqueue reads pause anyway. A weight read
+waits for any write of its word. A scrub read covers a whole row, so it is
+held when the write registers hold any bank of that row.
 
 Weights
 -------
@@ -637,16 +650,19 @@ most 3 x 2^16 behind V (b = V - Flast, so d = 2^18 - b lies from 2^16 to
 banks that hold such a half are written. The write is dropped when that row
 is written at the edge after the read or when a write-back takes the port,
 and the row is read again at the next free read cycle, so the scrub never
-writes over a newer tag. It walks words 0 to 127 and wraps, so a pass visits
-every flow once in 128 free read cycles at best.
+writes over a newer tag. An enqueue read of a written bank and word closes
+that bank's write and takes or carries its scrubbed halves (section
+Forwarding and table hazards), so each of them still gets V or a newer
+tag. It walks words 0 to 127 and wraps, so a pass visits every flow once in
+128 free read cycles at best.
 
 A tag at most 2^16 behind V already reads as not live, so the scrub leaves
 it. Rewriting it would change no result and would clock a table bank's write
 port in nearly every scrub commit on a busy port, since every idle flow's
 tag falls behind V as soon as V moves.
 
-Scrub writes are not forwarded to the rank unit's stages. An enqueue in
-flight that read a tag that was not live computes F = V + inc, which is what
+Scrub writes are not forwarded to the stages past the table read. An
+enqueue in flight that read a tag that was not live computes F = V + inc, which is what
 it would compute from the scrubbed tag, as long as its copy still reads as
 not live when the finish stage uses it.
 
@@ -717,12 +733,10 @@ after it. The monitor keeps:
   the record is dropped. The flags move with the records at a pass end, and
   the new ``record[0]`` starts with its flag clear.
 
-While ``marked`` is not 0, or while an entry carries its word partner's
-Flast (section Forwarding and table hazards), a scrub read of word 127 is
-not compared, so it cannot commit and the pass cannot end. The word is read
-again at the next free read cycle, so the pass end waits for the marked
-entries and the carried Flasts, a few cycles when nothing stalls. The
-reference is ``record[2]`` while marked entries remain and ``record[1]``
+While ``marked`` is not 0, a scrub read of word 127 is not compared, so it
+cannot commit and the pass cannot end. The word is read again at the next
+free read cycle, so the pass end waits for the marked entries, a few cycles
+when nothing stalls. The reference is ``record[2]`` while marked entries remain and ``record[1]``
 otherwise. An event is raised in every cycle in which the reference's flag
 is set or its difference is 32 or more, and LATE is set at the next edge.
 With R the value of V at the reference pass end, and V counted from there
@@ -765,14 +779,17 @@ before it can wrap, which sets the flag. A change of reference, at a pass
 end or when the marks clear, goes to the same or a later record and only
 lowers the difference.
 
-A carried Flast is a tag computed by the finish stage of another entry
-before the carrier's table read, and it lands with the carrier's
-write-back, possibly after passing through several carriers. Since no pass
-ends while a Flast is carried, the table receives it in the same pass as
-the write-back that it stands for would have, and the argument above holds
-for it. A Flast carried long enough, as when the other flow of its word
-returns every five enqueues for a long stretch, holds the pass end off, so
-the records age and LATE may be set early, which is the safe side.
+A carried Flast is the value that the write registers held in the cycle
+before its carrier's read, a Flast that read as live in that cycle or V of
+that cycle (a scrub value, or a carried Flast that no longer read as live).
+It is therefore no older than the carrier's own tag, and an enqueue that takes
+it from the carrier holds a tag no older than one read before its own
+read, which the references above cover. Every entry in flight at a pass end
+was read after the pass end before it, so such a tag is never older than
+``record[1]`` for an entry read in the current pass, or ``record[2]`` for a
+marked one. A carrier writes a carried Flast only while it reads as live,
+and V otherwise, so it lands live or at V, as a write-back does, however
+many carriers it passed through, and no pass end waits for it.
 
 The monitor cannot tell which rows the current pass has visited, so it
 measures from the start of the previous pass and sees up to two passes plus
@@ -1038,7 +1055,7 @@ Spare cells
 Spare cells let a logic fix found after the base layers are made need new
 metal masks only. They stand in clusters, each around one tie-low cell, and
 are placed on a routed database by ``eco/spares.tcl``: in release 1.3 by the
-ECO on the layout of release 1.2, and in releases 1.4 and 1.5 on their own
+ECO on the layout of release 1.2, and in releases 1.4 to 1.6 on their own
 layouts with no other edit.
 
 Cluster mix
@@ -1100,7 +1117,8 @@ A cluster without a flop takes 0.846 um2, and one with a flop 1.385 um2.
   way, so it is in no scan chain.
 - A spare flop's clock pin hangs on the nearest leaf net of its unit's tree
   that holds fewer sinks than the fullest leaf of the layout before the
-  spares (43 in release 1.2, 54 in release 1.4, 45 in release 1.5). That is
+  spares (43 in release 1.2, 54 in release 1.4, 45 in release 1.5, 35 in
+  release 1.6). That is
   the fabric tree for the register block and the core tree for every other
   unit. Its tied pins are then timed like any other endpoint, and its clock
   pin is the only load of a spare that switches.
@@ -1135,28 +1153,28 @@ within 57 um of Manhattan wire of any logic that a fix would touch.
   centroid of its cells. Coverage comes first: if the count must fall, the
   top-up goes before any cluster that covers cells.
 
-On the routed layout of release 1.5 (run r28) the cover takes 14 clusters
+On the routed layout of release 1.6 (run r30) the cover takes 12 clusters
 and the top-up 6 more (enqueue, arbiter, refill, dequeue, core access and
-crossings), 20 in all, 10 of them with a flop. The worst reach is 36.1 um.
-Release 1.4 (run r26) had 12 and 6, 18 in all, with a worst reach of
-38.6 um.
+crossings), 18 in all, 9 of them with a flop. The worst reach is 37.0 um.
+Release 1.5 (run r28) had 14 and 6, 20 in all, with a worst reach of
+36.1 um.
 
 .. list-table::
    :header-rows: 1
 
    * - Budget
-     - Release 1.4, r26 (um2)
      - Release 1.5, r28 (um2)
+     - Release 1.6, r30 (um2)
    * - headroom to 62.5% of the core over the layout before the spares
        (10,874.1 of macros, 24,802 of core)
-     - 52.0 (4,575.1 of cells and taps)
      - 33.6 (4,593.7 of cells and taps)
+     - 29.1 (4,598.0 of cells and taps)
    * - clusters and 4 opposite ties
-     - 20.3 (18 clusters)
      - 22.5 (20 clusters)
+     - 20.3 (18 clusters)
    * - left
-     - 31.8
      - 11.2
+     - 8.9
 
 Using a spare
 -------------
@@ -1756,8 +1774,8 @@ design, so it is not a bench of the sign-off.
 
 ``make rel14-bench`` first runs every run of both benches on the RTL of
 release 1.3, where each must fail, and then on release 1.4's. The fault
-bench is an extra bench of the sign-off configurations of releases 1.4 and
-1.5.
+bench is an extra bench of the sign-off configurations of releases 1.4 to
+1.6.
 ``near_flows`` answers a survivor of the sign-off's mutant check in the
 write-back compare (``operand_flow[8]`` stuck at 0). It fails on that
 mutant and on 14 other faults planted by hand in the compares, their valid
@@ -1809,6 +1827,53 @@ outside the hold, and the hold on word 127. ``make rel15-bench`` runs it on
 release 1.5's monitor and on copies with a fault in the flags or the hold
 on word 127, where it must fail.
 
+Release 1.6 adds two runs to the fault bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+   * - ``+test=partner_hold``
+     - 96 idle flows in table words 3 to 98 leave tags near 1 and LATE is
+       cleared. Flows 3,522 and 3,538, which share word 110, then alternate,
+       one packet of 450 bytes every five cycles, each requested ten cycles
+       after it was taken, 1,024 packets, so that V moves 230,400. LATE must
+       read 0 after the stream, and after 400 idle cycles every idle flow's
+       next packet must be ranked V + inc. A second part sends 3,522 once
+       and then 3,538 alone, 225 bytes every five cycles, and checks the
+       same for the idle flows and 3,522.
+   * - ``+test=scrub_bursts``
+     - eight trials, each after a core reset. Flow 4090 at WEIGHT 16383
+       moves V to 105,532 with two packets, so every scrub read writes its
+       row. Then 50 bursts of four enqueues of unused flows, after pauses
+       of 4 to 7 cycles with ``deq_req_valid`` low, each opening with the
+       two flows of the word that the scrub writes as the burst is read.
+       Every burst must be taken in four consecutive cycles, and every rank
+       is V + inc. Then four trials of eight short patterns each put the
+       read of f on the scrub write of f's word while f finishes, while
+       f ^ 16 is in the table stage or a multiply stage, while f carries
+       f ^ 16's Flast and while f ^ 16 carries f's. Each packet must be
+       taken in its planned cycle and every rank, also of one more packet
+       of f and f ^ 16 read from the table, is as the rank rules give it.
+       Last, two trials of eight enqueues each close a scrub write, V then
+       moves 131,070 further within 128 cycles, and flows of the closed
+       rows' other banks must be ranked V + inc.
+
+``make rel16-bench`` runs the new runs on the RTL of release 1.5, where
+``partner_hold`` fails on LATE (1 after each stream) and on the ranks (95
+of 96 and 96 of 97 packets ranked from their old tags) and
+``scrub_bursts`` loses 302 cycles in its 400 bursts and 18 in its
+patterns, with every rank right, and then every run of
+the fault and reset-skew benches on release 1.6's, together with the
+revision bench (``+revision=00000160``) and the overrun bench (``+hold
++sticky``). Each of sixteen faults planted in a copy of the rank unit
+(``tests/cases/rank_*.sed``) must then fail ``scrub_bursts`` or
+``partner_hold``. The monitor's unit bench runs with ``+define+MONITOR_MARKS_ONLY``,
+which holds word 127 for the marked entries alone, and must fail on copies
+whose flags do not move with the records or that hold word 127 whatever
+the marks.
+
 The sign-off command runs the testbench on the RTL and the netlists, with
 coverage and mutants, and checks equivalence, crossings, timing in both
 modes, layout, the power grid and IR drop. CI runs on every landing:
@@ -1837,6 +1902,8 @@ modes, layout, the power grid and IR drop. CI runs on every landing:
   the patched RTL (``make rel14-ci``)
 - release 1.5 the same way, with its new fault runs first seen to fail on
   release 1.4's RTL and the monitor's unit bench (``make rel15-ci``)
+- release 1.6 the same way, with its new fault runs first seen to fail on
+  release 1.5's RTL (``make rel16-ci``)
 
 Our own scripts cover what the sign-off command does not measure:
 
@@ -1886,7 +1953,8 @@ Each was first seen to fail on a planted fault. Known weaknesses:
   slot-7 mutant equivalent (``Property proved``) when its proof ends within
   the time limit, and lists it as a survivor when it does not. In run r17
   it was set aside by the check's own rule, and in r18, in the ECO's run
-  r20, in release 1.4's run r26 and in release 1.5's run r28 it survived.
+  r20, in release 1.4's run r26, in release 1.5's run r28 and in release
+  1.6's run r30 it survived.
 - An inverted clock pin on the read-data clock gate of the core access
   (``u_core_access.u_data_gate``) changes timing only, and no simulation
   without delays can show it. The gated clock then rises at the falling
@@ -1929,18 +1997,26 @@ Each was first seen to fail on a planted fault. Known weaknesses:
 - The reset-skew bench models a late reset at the request register alone.
   The other endpoints that cross within a cycle of a reset were read in the
   RTL, not simulated with a skew (section Fabric reset alone).
-- Of 27 faults planted by hand in release 1.5's carried-Flast logic, the
-  fault bench kills 24 and the monitor's unit bench one more (the hold on
-  word 127 without the carried Flasts). One of the 24 is the sign-off's
-  own draw of ``pending_own`` stuck at 1, which only the part of
-  ``partner_streams`` with a carrier whose own write-back is left out
-  kills. Two survive and are equivalent to the design: the match with the table stage's second entry, which holds
-  an entry only in cycles without an enqueue read, and the order of the
-  own-half and carried-Flast selects, which cannot hold in one cycle. Of
-  three faults planted in the records' flags, ``burst_wrap`` and the overrun
-  bench kill two, and the unit bench the third (a flag not moved from
-  ``record[0]`` to ``record[1]``), which the fault bench cannot show because
-  V stands still after its burst and the hold keeps the event.
+- Sixteen faults planted in release 1.6's closed writes, their filters
+  and the carried Flasts' live test (``tests/cases/rank_*.sed``) each fail
+  ``scrub_bursts``, or ``partner_hold`` for a carried Flast written without
+  the live test, and ``make rel16-bench`` repeats them. Release 1.5's 27
+  faults planted by hand in its carried-Flast logic are not repeated by
+  make. The fault bench killed 24 of them and the monitor's unit bench one
+  more, and the two left were equivalent to release 1.5. Release 1.6 drops
+  the first (the match with the table stage's second entry), and the second
+  (the order of a carried Flast and a value from the write registers) now
+  matters, which ``scrub_bursts`` shows. Of three faults planted in the
+  records' flags, ``burst_wrap`` and the overrun bench kill two, and the
+  unit bench the third (a flag not moved from ``record[0]`` to
+  ``record[1]``), which the fault bench cannot show because V stands still
+  after its burst and the hold keeps the event.
+- ``scrub_bursts`` aims its bursts and patterns at the scrub's rows from a
+  model of the scrub's timing, a lag of 139 cycles after the core reset and
+  the stalls that finish writes cause. If that timing changes, the run can
+  pass without meeting a scrub write. The closed-row part also needs V to
+  pass the bound within 128 cycles of the first closed write, and fails
+  when it does not.
 - ``burst_wrap`` depends on which rows the scrub reaches during its
   20-cycle rest. It requires at least one misread, and on release 1.4 it
   sees 29. ``partner_streams`` times its last part, with the finish stage
@@ -1972,11 +2048,9 @@ Open items
 - Global routing ends with a few tracks of overflow, in the strip between
   the north band and the level-1 and level-2 columns on release 1.1's layout
   (6 in run r12, 8 in run r16), 7 on release 1.4's layout (run r26), whose
-  tightest area is at (81, 42) um, and 3 on release 1.5's (run r28), whose
-  tightest area is at (31, 85) um. Detailed routing leaves no other marker.
-- An enqueue read waits one cycle behind a scrub or weight write of its
-  bank and word (section Forwarding and table hazards). No bench times a
-  read behind a scrub write.
-- Release 1.5 leaves 11.2 um2 below the routed ceiling of 62.5% (section
+  tightest area is at (81, 42) um, 3 on release 1.5's (run r28), whose
+  tightest area is at (31, 85) um, and 1 on release 1.6's (run r30), at
+  (129, 79) um. Detailed routing leaves no other marker.
+- Release 1.6 leaves 8.9 um2 below the routed ceiling of 62.5% (section
   Spare cells), so a later release with more logic needs area found
   elsewhere or fewer top-up clusters.
