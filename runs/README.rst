@@ -323,6 +323,18 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.46% routed with spares
      - `r29_release_signoff.rst`_
+   * - r30
+     - d885cb0 (patch, benches, configuration)
+     - release 1.6 laid out afresh, spares placed, final stage and hand-off;
+       whole sign-off (record missing), then with --record after the fault
+       bench's last parts, SIGNOFF PASS
+     - +16.0 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 1
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.46% routed with spares (4,618.3 um2)
+     - `r30_release_1_6.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -349,3 +361,4 @@ stands beside this table.
 .. _r27_release_signoff.rst: r27_release_signoff.rst
 .. _r28_release_1_5.rst: r28_release_1_5.rst
 .. _r29_release_signoff.rst: r29_release_signoff.rst
+.. _r30_release_1_6.rst: r30_release_1_6.rst

@@ -79,3 +79,19 @@ batik_pifo_rel15,setup_slack_ns,0.014246
 batik_pifo_rel15,synth_cells,25051
 batik_pifo_rel15,timed_endpoints,25639
 batik_pifo_rel15,wire_length_um,323221
+batik_pifo_rel16,bench_cycles,25731
+batik_pifo_rel16,bench_extract_latency_cycles,4
+batik_pifo_rel16,bench_ops_per_kcycle,1000
+batik_pifo_rel16,cell_area_um2,4439.42
+batik_pifo_rel16,core_area_um2,30407.9
+batik_pifo_rel16,die_area_um2,31181.8
+batik_pifo_rel16,excepted_endpoints,256
+batik_pifo_rel16,exceptions,18
+batik_pifo_rel16,hold_slack_ns,0.012382
+batik_pifo_rel16,max_delays_ns,0.9
+batik_pifo_rel16,period_ns,0.909
+batik_pifo_rel16,power_mw,232.281
+batik_pifo_rel16,setup_slack_ns,0.015981
+batik_pifo_rel16,synth_cells,24997
+batik_pifo_rel16,timed_endpoints,25627
+batik_pifo_rel16,wire_length_um,323341
