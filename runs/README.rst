@@ -335,6 +335,17 @@ stands beside this table.
      - 70, all against the notch; sign-off routing and DRC pass
      - 62.46% routed with spares (4,618.3 um2)
      - `r30_release_1_6.rst`_
+   * - r31
+     - 95b387f (release 1.6)
+     - ``make signoff`` from a clean checkout beside the lock, SIGNOFF PASS
+       for releases 1.1, 1.2, 1.3, 1.4, 1.5 and 1.6
+     - +16.0 (sign-off)
+     - 0
+     - +12.4 (sign-off)
+     - 1
+     - 70, all against the notch; sign-off routing and DRC pass
+     - 62.46% routed with spares
+     - `r31_release_signoff.rst`_
 
 .. _r01_first_synthesis.rst: r01_first_synthesis.rst
 .. _r02_first_placement.rst: r02_first_placement.rst
@@ -362,3 +373,4 @@ stands beside this table.
 .. _r28_release_1_5.rst: r28_release_1_5.rst
 .. _r29_release_signoff.rst: r29_release_signoff.rst
 .. _r30_release_1_6.rst: r30_release_1_6.rst
+.. _r31_release_signoff.rst: r31_release_signoff.rst
